@@ -1,0 +1,99 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := valongo_ede
+RESULTS := build/$(DESIGN)
+REPORTS := $(RESULTS)/reports
+LOGS := $(RESULTS)/logs
+STAMPS := $(RESULTS)/stamps
+PYTHON ?= python3
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+DESIGN_JSON ?= design.json
+export DESIGN_JSON
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FUNC_SDC := constraints/func.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+
+STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS)
+
+.PHONY: all synth floorplan pdn place picture check-floorplan ci clean
+.PHONY: cts route finish gds signoff
+.PHONY: FORCE
+
+all: place
+
+$(RESULTS) $(REPORTS) $(LOGS):
+	mkdir -p $@
+
+# synthesis
+$(STAMPS)/synth: FORCE
+	@$(PYTHON) flow/stamp.py $@ $(DESIGN_JSON) $(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(RESULTS)/1_synth.v: $(STAMPS)/synth | $(LOGS)
+	SYNTH_NETLIST=$@ SYNTH_SDC=$(FUNC_SDC) $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(LOGS)/1_synth.log
+
+synth: $(RESULTS)/1_synth.v
+
+# floorplan, taps, pins and scan swap
+$(STAMPS)/floorplan: FORCE | $(RESULTS)/1_synth.v
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/synth flow/floorplan.tcl $(FLOW_COMMON)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan | $(REPORTS) $(LOGS)
+	$(STAGE_ENV) NETLIST=$(RESULTS)/1_synth.v $(PNR) $(PNR_FLAGS) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# power grid
+$(STAMPS)/pdn: FORCE | $(RESULTS)/2_floorplan.odb
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/floorplan flow/pdn.tcl $(FLOW_COMMON)
+
+$(RESULTS)/3_pdn.odb: $(STAMPS)/pdn
+	$(STAGE_ENV) $(PNR) $(PNR_FLAGS) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+
+pdn: $(RESULTS)/3_pdn.odb
+
+# placement and scan stitching
+$(STAMPS)/place: FORCE | $(RESULTS)/3_pdn.odb
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/pdn flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+
+$(RESULTS)/4_place.odb: $(STAMPS)/place
+	$(STAGE_ENV) FUNC_SDC=$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+
+$(RESULTS)/4_place.def $(RESULTS)/4_place.v: $(RESULTS)/4_place.odb
+
+$(STAMPS)/timing: FORCE | $(RESULTS)/4_place.odb
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/place flow/timing.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+
+$(REPORTS)/4_place_%.summary.rpt: $(STAMPS)/timing
+	$(STAGE_ENV) MODE=$* SDC=constraints/$*.sdc $(PNR) $(PNR_FLAGS) flow/timing.tcl 2>&1 | tee $(LOGS)/4_place_$*.log
+
+place: $(REPORTS)/4_place_func.summary.rpt $(REPORTS)/4_place_shift.summary.rpt
+
+# layout picture
+$(RESULTS)/$(DESIGN).png: $(RESULTS)/4_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) RESOLUTION=0.2 \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	test -s $@
+
+picture: $(RESULTS)/$(DESIGN).png
+
+# floorplan and scan targets
+check-floorplan: $(RESULTS)/4_place.def
+	$(PYTHON) checks/floorplan_check.py --floorplan $(RESULTS)/2_floorplan.def --placed $<
+
+ci: place check-floorplan
+
+# later stages
+cts route finish gds signoff:
+	@echo "$@: this stage is not implemented yet" >&2
+	@exit 1
+
+clean:
+	rm -rf $(RESULTS)

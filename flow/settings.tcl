@@ -1,0 +1,68 @@
+set design valongo_ede
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set thread_count 8
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeregfile_128x64.lef \
+  $platform_dir/lef/fakeram7_256x256.lef]
+set vt_list {RVT LVT SLVT}
+set macro_libs [list \
+  $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
+  $platform_dir/lib/NLDM/fakeram7_256x256.lib]
+set site asap7sc7p5t
+
+# floorplan
+set target_utilization 0.52
+set aspect_ratio 5.0
+set core_margin 2.16
+set band_south 30.0
+set band_frames 145.0
+set band_accumulator 120.0
+set bank_master fakeregfile_128x64
+set accumulator_master fakeram7_256x256
+set transmit_frame_pattern {frame\[0\]*}
+set receive_frame_pattern {frame\[1\]*}
+set macro_halo 1.08
+set pin_channel 2.16
+set pin_channel_density 50
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 20
+set scan_pairs {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# power grid
+set supply_voltage 0.7
+set rail_width 0.018
+set m5_strap {width 0.12 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 pitch 5.4 offset 1.0}
+set m8_strap {width 1.6 pitch 10.8 offset 2.0}
+set m9_strap {width 1.6 pitch 10.8 offset 2.0}
+set macro_m5_strap {width 0.12 pitch 1.08 offset 0.3}
+set macro_m6_strap {width 0.288 pitch 2.7 offset 0.5}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set bank_power 7.55e-3
+set accumulator_power 7.0e-3
+set bump_pitch 50.0
+set ir_limit_pct 3.0
+
+# placement
+set place_density 0.62
+set place_seed 1
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL}
+set scan_max_length 500
+set scan_domains {cfg_clk 1 clk 15}
+set scan_enable_fanout 24
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25

@@ -90,14 +90,14 @@ module fft_engine
 
   always_comb begin
     for (int f = 0; f < 2; f++) begin
-      read_select[f] = issue_valid && issue_frame == 1'(f);
+      read_select[f] = !rst && issue_valid && issue_frame == 1'(f);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < 2; f++) begin
       for (int bank = 0; bank < 4; bank++) begin
-        rd_en[f][bank] <= !rst && read_select[f];
+        rd_en[f][bank] <= read_select[f];
         rd_addr[f][bank] <= read_select[f] ? read_address[bank] : 8'd0;
       end
     end

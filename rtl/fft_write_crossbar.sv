@@ -18,7 +18,7 @@ module fft_write_crossbar (
 
   always_comb begin
     for (int f = 0; f < 2; f++) begin
-      selected[f] = valid && frame == 1'(f);
+      selected[f] = !rst && valid && frame == 1'(f);
     end
   end
 
@@ -34,7 +34,7 @@ module fft_write_crossbar (
   always_ff @(posedge clk) begin
     for (int f = 0; f < 2; f++) begin
       for (int bank = 0; bank < 4; bank++) begin
-        wr_en[f][bank] <= !rst && selected[f];
+        wr_en[f][bank] <= selected[f];
         wr_addr[f][bank] <= selected[f] ? address[bank] : 8'd0;
         wr_sample[f][bank] <= selected[f] ? sample[bank] : 32'd0;
       end

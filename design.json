@@ -67,7 +67,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
       "+test=captures",

@@ -146,15 +146,18 @@ after the reset input rises.
    * - cfg_rst_n alone
      - 8 cfg_clk cycles
      - Every register returns to its reset value. The AXI4-Lite ready and valid outputs are
-       low during the reset, and irq is low. The core treats the reset as an abort, so a
-       running estimate ends at once with the ABORT flag on the result bus. The register
-       file, being in reset, does not record that result.
+       low from the second rising cfg_clk edge after cfg_rst_n falls until the register file
+       leaves reset, so no transfer is accepted at the edge that resets it, and irq is low
+       from the third edge. The core treats the reset as an abort, so a running estimate
+       ends at once with the ABORT flag on the result bus, before the register file leaves
+       reset. The register file, being in reset, does not record that result.
    * - both
      - both lengths
      - Both of the above. No result is produced.
 
 Every clock gate is open while its domain's reset is asserted, so that the gated flip-flops
-see the edges that clear them.
+see the edges that clear them. Neither reset clears the frame memories or the accumulator, so
+the read window returns the last estimate's contents after a reset.
 
 Result
 ------
@@ -203,7 +206,8 @@ Registers
 The slave takes one write and one read at a time. A write's address and data are accepted in
 the same cycle, when both valids are high and no write response is pending. Bits 1:0 of the
 address are ignored. An address that is not listed reads 0 and ignores writes, both with
-OKAY. Write strobes apply byte by byte to read-write fields.
+OKAY. Write strobes apply byte by byte to read-write fields. START, ABORT and the W1C bits act
+whatever the strobes are. Bits that the table does not list read 0.
 
 .. list-table::
    :header-rows: 1
@@ -430,12 +434,17 @@ Where requests meet
      - Dropped, sets LOST.
    * - START during a core reset
      - Dropped, sets LOST.
+   * - START and ABORT in one write
+     - The estimate starts. The abort is ignored.
+   * - START in the cfg_clk cycle in which the pending estimate's result arrives
+     - The result is recorded. The START is dropped and sets LOST.
    * - START and a WIN_DATA read in the same cfg_clk cycle
      - The start is taken. The read completes with SLVERR and data 0.
    * - WIN_DATA read while busy or in core reset
      - SLVERR and data 0, INDEX unchanged.
    * - Core reset while a WIN_DATA read is outstanding
-     - SLVERR and data 0.
+     - SLVERR and data 0, unless rvalid rises before the second clk edge after rst_n falls,
+       in which case the read completes normally.
    * - Core reset while an estimate is pending
      - The estimate is lost. BUSY clears, LOST is set.
    * - IRQ_STATUS clear in the cycle of a new event

@@ -24,6 +24,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS)
 
 .PHONY: all synth floorplan pdn place picture check-floorplan ci clean
+.PHONY: equiv-place model-test cases-check signoff-bench signoff-early
 .PHONY: cts route finish gds signoff
 .PHONY: FORCE
 
@@ -88,7 +89,32 @@ picture: $(RESULTS)/$(DESIGN).png
 check-floorplan: $(RESULTS)/4_place.def
 	$(PYTHON) checks/floorplan_check.py --floorplan $(RESULTS)/2_floorplan.def --placed $<
 
-ci: place check-floorplan
+# equivalence of the placed netlist with the RTL
+EQUIV_DIR = $(realpath build)/$(DESIGN)/equiv_place
+
+equiv-place: $(RESULTS)/4_place.v
+	$(EQUIV_PREPARE) --netlist $< --stages $(RESULTS)/1_synth_stages --out $(EQUIV_DIR) $(EQUIV_HOLD)
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml 2>&1 | tail -20
+
+# reference model
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+cases-check:
+	$(PYTHON) model/gen_cases.py > /dev/null
+	git diff --exit-code --stat -- tests/cases
+
+# sign-off groups run at every landing
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+
+signoff-early: $(RESULTS)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/ci_early
+
+ci:
+	bash checks/ci.sh
 
 # later stages
 cts route finish gds signoff:

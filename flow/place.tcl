@@ -138,6 +138,7 @@ set_max_fanout $scan_enable_fanout [get_ports scan_en]
 # repair and legalization
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0
 global_connect
 detailed_placement
 check_placement -verbose

@@ -79,7 +79,7 @@ place: $(REPORTS)/4_place_func.summary.rpt $(REPORTS)/4_place_shift.summary.rpt
 
 # layout picture
 $(RESULTS)/$(DESIGN).png: $(RESULTS)/4_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) RESOLUTION=0.2 \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) RESOLUTION=0.25 \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	test -s $@
 

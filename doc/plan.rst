@@ -313,8 +313,8 @@ Floorplan
 The core area is the standard-cell area after the scan swap plus the macro area, divided by
 the starting utilization of 0.52. The die is a 5:1 rectangle and the core sits 2.16 um
 inside it, so the die width w solves (w - 4.32)(5w - 4.32) = core area. Widths snap to 0.108
-um and heights to whole rows. The cell area is estimated from 50,000 cells at about 0.12 um2
-each, and the macros take 5,040 um2. The resulting outline is given under RTL freeze.
+um and heights to whole rows. With 6,878 um2 of cells and 5,040 um2 of macros the core is
+22,912 um2, in a die of 70.308 x 351.540 um. The outline is given under RTL freeze.
 
 The block is divided into four bands from south to north.
 
@@ -333,7 +333,7 @@ The block is divided into four bands from south to north.
      - Receive banks stacked on the west edge and transmit banks stacked on the east edge,
        each column 134.4 um tall. The engine and capture lie between the columns.
    * - Accumulator
-     - 105 um
+     - 120 um
      - Accumulator on the east edge, cross-spectrum lanes to its west, normalize at its
        north end
    * - North
@@ -375,37 +375,48 @@ macro grids therefore use many parallel multi-cut stacks.
 
    * - Sizes from the first synthesis
      - Estimate
-     - First synthesis
+     - First synthesis and placement
+   * - Standard cells synthesized
+     - 50,000
+     - 46,073
    * - Standard-cell area after the scan swap
      - 6,000 um2
-     -
+     - 6,878 um2 (6,353 synthesized, 526 added by the scan swap)
    * - Flip-flops on clk and on cfg_clk
      - 5,400 and 300
-     -
+     - 6,957 and 252 on the chains, and two synchronizer flip-flops in each domain
    * - Longest scan chain on clk
      - 360
-     -
+     - 464
+   * - Accumulator band height
+     - 105 um
+     - 120 um
    * - South band cell area and density
      - 350 um2, 18%
-     -
+     - 402 um2, 20.1%
    * - Frames band cell area and density
      - 3,050 um2, 44%
-     -
+     - 3,484 um2, 49.9%
    * - Accumulator band cell area and density
      - 1,700 um2, 44%
-     -
+     - 2,646 um2, 53.5%
    * - North band height
      - 54.8 um
-     -
+     - 52.2 um
    * - North band cell area and density
      - 900 um2, 26%
-     -
+     - 754 um2, 21.9%
+
+The figures in the last column come from the placement of the first full netlist (make place
+at the commit that adds setup repair at placement), after repair and legalization. With the
+lanes and normalization at about 59% in a 105 um band, the accumulator band was raised to
+120 um, which leaves 52.2 um for the north band.
 
 Scan
 ----
 
-Every flip-flop but those of the reset synchronizers becomes a muxed scan flip-flop of the
-same drive and threshold. The four synchronizer flip-flops of each domain stay off the
+Every flip-flop but the two asynchronously cleared stages of each reset synchronizer becomes
+a muxed scan flip-flop of the same drive and threshold. Those stages stay off the
 chains, so that the domain resets follow the reset pins in test. There are 16 chains, chain
 0 on cfg_clk and chains 1 to 15 on clk, and none is longer than 500 flip-flops. The chains
 are stitched by location after the first global placement. Shift is timed at 200 MHz on both

@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slacks are at SS in func mode,
+with ideal clocks before the clock tree and propagated clocks after it. Cell area counts
+standard cells without taps and fill. A record of each run that decided something is linked
+in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 11 9 9 9 9 8 11 14
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - grid-1
+     - 5c56006
+     - power grid
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Grid at floorplan <grid-at-floorplan.rst>`_
+   * - place-1
+     - 5c56006
+     - placement
+     - -65.2
+     - -381.0
+     - -5.3
+     - 0.0998
+     -
+     - not recorded
+     - `First placement <first-placement.rst>`_
+   * - place-2
+     - d42150e
+     - placement
+     - +21.4
+     - 0.0
+     - -7.6
+     - 0.0987
+     -
+     - 7,171
+     - `First placement <first-placement.rst>`_

@@ -50,3 +50,5 @@ in the last column.
      -
      - 7,171
      - `First placement <first-placement.rst>`_
+
+Other records: `Mutants <mutants.rst>`_.

@@ -23,9 +23,10 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS)
 
+include flow/backend.mk
+
 .PHONY: all synth floorplan pdn place picture check-floorplan ci clean
 .PHONY: equiv-place model-test cases-check signoff-bench signoff-early
-.PHONY: cts route finish gds signoff
 .PHONY: FORCE
 
 all: place
@@ -116,10 +117,6 @@ signoff-early: $(RESULTS)/4_place.def
 ci:
 	bash checks/ci.sh
 
-# later stages
-cts route finish gds signoff:
-	@echo "$@: this stage is not implemented yet" >&2
-	@exit 1
 
 clean:
 	rm -rf $(RESULTS)

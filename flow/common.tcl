@@ -11,8 +11,9 @@ proc read_libraries {corner} {
     return
   }
   foreach vt $vt_list {
-    foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
-      read_liberty $lib
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set found [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+      read_liberty [lindex $found 0]
     }
   }
   foreach lib $macro_libs {

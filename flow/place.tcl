@@ -136,6 +136,7 @@ close $chain_report
 set_max_fanout $scan_enable_fanout [get_ports scan_en]
 
 # repair and legalization
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0

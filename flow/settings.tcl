@@ -44,7 +44,10 @@ set supply_voltage 0.7
 set rail_width 0.018
 set m5_strap {width 0.12 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 pitch 5.4 offset 1.0}
+# The M7 offset keeps every strap clear of the macro column edges (x = 10.52,
+# 34.898 and 59.788 um). A strap across an edge leaves the clipped M6 strap
+# of the core grid with short via arrays 34 nm from the macro grid's.
+set m7_strap {width 0.544 pitch 5.4 offset 2.0}
 set m8_strap {width 1.6 pitch 10.8 offset 2.0}
 set m9_strap {width 1.6 pitch 10.8 offset 2.0}
 set macro_m5_strap {width 0.12 pitch 1.08 offset 0.3}

@@ -4,8 +4,8 @@ related_clocks = [["clk", "cfg_clk"]]
 
 [files]
 synth = "build/valongo_ede/1_synth.v"
-def = "build/valongo_ede/6_final.def"
-gds = "build/valongo_ede/6_final.gds"
+def = "build/valongo_ede/7_final.def"
+gds = "build/valongo_ede/7_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -15,6 +15,9 @@ PNR_FLAGS := -no_init -no_splash -exit -threads $(PNR_THREADS)
 SIM := poppy
 SIM_THREADS := 4
 SIM_FLAGS := sim --threads $(SIM_THREADS)
+SIM_NETLIST_FLAGS := -nospecify
+SIM_FILES_FLAG := -f
+SIM_TOP_FLAG := --top
 
 # equivalence
 EQUIV := eqcheck

@@ -24,9 +24,10 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS)
 
 include flow/backend.mk
+include checks/checks.mk
 
 .PHONY: all synth floorplan pdn place picture check-floorplan ci clean
-.PHONY: equiv-place model-test cases-check signoff-bench signoff-early
+.PHONY: equiv-place model-test cases-check signoff-bench signoff-early signoff
 .PHONY: FORCE
 
 all: place
@@ -116,6 +117,13 @@ signoff-early: $(RESULTS)/4_place.def
 
 ci:
 	bash checks/ci.sh
+
+# whole sign-off: the sign-off command and the project's own checks
+signoff: gds views
+	status=0; \
+	$(MAKE) -k own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 
 clean:

@@ -135,8 +135,27 @@ close $chain_report
 # buffers its net without splitting functional nets.
 set_max_fanout $scan_enable_fanout [get_ports scan_en]
 
-# repair and legalization
+# port buffers
+# buffer_ports passes over an input that reaches only asynchronous clears
+# (cfg_rst_n), so any input still without a buffer gets one here.
 buffer_ports
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || [$port getName] in {clk cfg_clk} || $net eq "NULL"} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {$unbuffered} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name [$port getName]_buffer -net_name [$port getName]_buffered
+  }
+}
+
+# repair and legalization
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0

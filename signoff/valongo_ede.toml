@@ -23,6 +23,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp"]
+reason = "Every write completes with OKAY: unmapped addresses and read-only fields ignore writes, as the interface specifies."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "Registers are 32-bit words, so the byte offset within a word is ignored, as the interface specifies."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -82,3 +92,9 @@ load_ff = 18
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
+
+[power]
+mode = "func"
+# points on the M9 straps at the 50 um bump pitch, as in the grid analysis of flow/pdn.tcl
+sources.VDD = [["M9", 4.160, 25.0], ["M9", 4.160, 75.0], ["M9", 4.160, 125.0], ["M9", 4.160, 175.0], ["M9", 4.160, 225.0], ["M9", 4.160, 275.0], ["M9", 4.160, 325.0], ["M9", 14.960, 25.0], ["M9", 14.960, 75.0], ["M9", 14.960, 125.0], ["M9", 14.960, 175.0], ["M9", 14.960, 225.0], ["M9", 14.960, 275.0], ["M9", 14.960, 325.0], ["M9", 25.760, 25.0], ["M9", 25.760, 75.0], ["M9", 25.760, 125.0], ["M9", 25.760, 175.0], ["M9", 25.760, 225.0], ["M9", 25.760, 275.0], ["M9", 25.760, 325.0], ["M9", 36.560, 25.0], ["M9", 36.560, 75.0], ["M9", 36.560, 125.0], ["M9", 36.560, 175.0], ["M9", 36.560, 225.0], ["M9", 36.560, 275.0], ["M9", 36.560, 325.0], ["M9", 47.360, 25.0], ["M9", 47.360, 75.0], ["M9", 47.360, 125.0], ["M9", 47.360, 175.0], ["M9", 47.360, 225.0], ["M9", 47.360, 275.0], ["M9", 47.360, 325.0], ["M9", 58.160, 25.0], ["M9", 58.160, 75.0], ["M9", 58.160, 125.0], ["M9", 58.160, 175.0], ["M9", 58.160, 225.0], ["M9", 58.160, 275.0], ["M9", 58.160, 325.0]]
+sources.VSS = [["M9", 9.560, 25.0], ["M9", 9.560, 75.0], ["M9", 9.560, 125.0], ["M9", 9.560, 175.0], ["M9", 9.560, 225.0], ["M9", 9.560, 275.0], ["M9", 9.560, 325.0], ["M9", 20.360, 25.0], ["M9", 20.360, 75.0], ["M9", 20.360, 125.0], ["M9", 20.360, 175.0], ["M9", 20.360, 225.0], ["M9", 20.360, 275.0], ["M9", 20.360, 325.0], ["M9", 31.160, 25.0], ["M9", 31.160, 75.0], ["M9", 31.160, 125.0], ["M9", 31.160, 175.0], ["M9", 31.160, 225.0], ["M9", 31.160, 275.0], ["M9", 31.160, 325.0], ["M9", 41.960, 25.0], ["M9", 41.960, 75.0], ["M9", 41.960, 125.0], ["M9", 41.960, 175.0], ["M9", 41.960, 225.0], ["M9", 41.960, 275.0], ["M9", 41.960, 325.0], ["M9", 52.760, 25.0], ["M9", 52.760, 75.0], ["M9", 52.760, 125.0], ["M9", 52.760, 175.0], ["M9", 52.760, 225.0], ["M9", 52.760, 275.0], ["M9", 52.760, 325.0], ["M9", 63.560, 25.0], ["M9", 63.560, 75.0], ["M9", 63.560, 125.0], ["M9", 63.560, 175.0], ["M9", 63.560, 225.0], ["M9", 63.560, 275.0], ["M9", 63.560, 325.0]]

@@ -119,10 +119,12 @@ ci:
 	bash checks/ci.sh
 
 # whole sign-off: the sign-off command and the project's own checks
-signoff: gds views
+signoff: gds views eco-gds eco-views
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) check-vt VT_DESIGN=$(ECO_RESULTS)/8_leakage.def VT_FLAGS=--eco VT_REPORT=$(REPORTS)/vt_mix_eco.rpt || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 

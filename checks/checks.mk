@@ -8,6 +8,7 @@ SCAN_NETLIST ?= $(RESULTS)/7_final.v
 SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
 VT_DESIGN ?= $(RESULTS)/7_final.def
 VT_FLAGS ?=
+VT_REPORT ?= $(REPORTS)/vt_mix.rpt
 FINAL_DEF ?= $(RESULTS)/7_final.def
 OUTLINE ?=
 CLOCK_DEF ?= $(RESULTS)/7_final.def
@@ -54,7 +55,7 @@ endif
 # threshold voltage mix and leakage
 check-vt: $(VT_DESIGN)
 	mkdir -p $(REPORTS)
-	$(PYTHON) checks/vt_check.py $< --report $(REPORTS)/vt_mix.rpt $(VT_FLAGS)
+	$(PYTHON) checks/vt_check.py $< --report $(VT_REPORT) $(VT_FLAGS)
 
 # utilization and outline
 check-utilization: $(RESULTS)/2_floorplan.def $(FINAL_DEF)

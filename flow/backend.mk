@@ -81,3 +81,45 @@ $(VIEWS)/$(DESIGN).%: $(RESULTS)/7_final.%
 	cp $< $@
 
 views: $(foreach file,.lef _ss.lib _ff.lib .gds .v .spef .sdc,$(VIEWS)/$(DESIGN)$(file))
+
+# leakage recovery on the frozen database
+ECO_RESULTS := build/$(DESIGN)_eco
+ECO_VIEWS := $(ECO_RESULTS)/views
+ECO_ENV = $(STAGE_ENV) ECO_DIR=$(ECO_RESULTS) FUNC_SDC=$(FUNC_SDC)
+
+.PHONY: leakage eco-gds eco-views
+
+$(STAMPS)/leakage: FORCE | $(RESULTS)/7_final.odb
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/finish flow/leakage.tcl $(BACKEND_COMMON) $(CONSTRAINTS)
+
+$(ECO_RESULTS)/8_leakage.odb: $(STAMPS)/leakage | $(LOGS)
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_ENV) $(PNR) $(PNR_FLAGS) flow/leakage.tcl 2>&1 | tee $(LOGS)/8_leakage.log
+
+$(ECO_RESULTS)/8_leakage.def $(ECO_RESULTS)/8_leakage.v $(ECO_RESULTS)/8_leakage.sdc $(ECO_RESULTS)/8_leakage.spef: $(ECO_RESULTS)/8_leakage.odb
+
+leakage: $(ECO_RESULTS)/8_leakage.odb
+
+$(ECO_RESULTS)/8_leakage.gds: $(ECO_RESULTS)/8_leakage.def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fake*' --out $@ 2>&1 | tee $(LOGS)/8_leakage_gds.log
+
+eco-gds: $(ECO_RESULTS)/8_leakage.gds
+
+# hand-off views from the leakage-recovery database
+ECO_VIEW_ENV = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(REPORTS) VIEWS_DIR=$(ECO_VIEWS) FINAL=8_leakage
+
+$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_RESULTS)/8_leakage.odb flow/views.tcl | $(LOGS)
+	$(ECO_VIEW_ENV) VIEW=lef $(PNR) $(PNR_FLAGS) flow/views.tcl 2>&1 | tee $(LOGS)/eco_views_lef.log
+
+$(ECO_VIEWS)/$(DESIGN)_ss.lib: $(ECO_RESULTS)/8_leakage.odb flow/views.tcl | $(LOGS)
+	$(ECO_VIEW_ENV) VIEW=slow $(PNR) $(PNR_FLAGS) flow/views.tcl 2>&1 | tee $(LOGS)/eco_views_ss.log
+
+$(ECO_VIEWS)/$(DESIGN)_ff.lib: $(ECO_RESULTS)/8_leakage.odb flow/views.tcl | $(LOGS)
+	$(ECO_VIEW_ENV) VIEW=fast $(PNR) $(PNR_FLAGS) flow/views.tcl 2>&1 | tee $(LOGS)/eco_views_ff.log
+
+$(ECO_VIEWS)/$(DESIGN).%: $(ECO_RESULTS)/8_leakage.%
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+eco-views: $(foreach file,.lef _ss.lib _ff.lib .gds .v .spef .sdc,$(ECO_VIEWS)/$(DESIGN)$(file))

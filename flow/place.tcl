@@ -164,6 +164,21 @@ detailed_placement
 check_placement -verbose
 check_supplies
 
+# Later repair may take out a buffer that it finds useless on a reset port,
+# so every buffer that a data input drives directly is kept from here on.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || [$port getName] in {clk cfg_clk} || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # band densities
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

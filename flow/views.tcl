@@ -2,12 +2,13 @@ source [file join [file dirname [info script]] backend.tcl]
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set view $::env(VIEW)
+set final [expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "7_final"}]
 file mkdir $views
 
 # abstract
 if {$view eq "lef"} {
   read_libraries ""
-  read_db $results/7_final.odb
+  read_db $results/$final.odb
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   exit
 }
@@ -18,9 +19,9 @@ if {$view eq "lef"} {
 # leave out the driving cells, whose delay would otherwise be counted into
 # every arc of the model and again at the top.
 read_corners [list $view]
-read_db $results/7_final.odb
+read_db $results/$final.odb
 set undriven $views/${design}_$view.sdc
-set source [open $results/7_final.sdc]
+set source [open $results/$final.sdc]
 set target [open $undriven w]
 while {[gets $source line] >= 0} {
   if {![string match "set_driving_cell *" $line]} {
@@ -30,7 +31,7 @@ while {[gets $source line] >= 0} {
 close $source
 close $target
 read_sdc $undriven
-read_spef $results/7_final.spef
+read_spef $results/$final.spef
 set tag [dict get {slow ss fast ff} $view]
 write_timing_model -library_name ${design}_$tag -cell_name $design $views/${design}_$tag.lib
 file delete $undriven

@@ -85,7 +85,12 @@ $(RESULTS)/$(DESIGN).png: $(RESULTS)/4_place.def flow/picture.tcl
 	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	test -s $@
 
-picture: $(RESULTS)/$(DESIGN).png
+$(RESULTS)/$(DESIGN)_final.png: $(RESULTS)/7_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) RESOLUTION=0.25 \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(LOGS)/picture_final.log
+	test -s $@
+
+picture: $(RESULTS)/$(DESIGN).png $(RESULTS)/$(DESIGN)_final.png
 
 # floorplan and scan targets
 check-floorplan: $(RESULTS)/4_place.def

@@ -34,7 +34,7 @@ set first_threshold 40
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> stem]} {
+  if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> stem]} {
     continue
   }
   set twin [$db findMaster ${stem}R]

@@ -434,6 +434,15 @@ cells. Once the design closes and is frozen, a leakage-recovery ECO on the froze
 swaps cells with slack to RVT until RVT holds at least 30% of the cells, with every mode and
 corner still met. The Vt shares and the leakage at TT are reported before and after the ECO.
 
+The ECO (flow/leakage.tcl, make leakage) reads the final database with its extracted
+parasitics at SS and FF. Every LVT cell outside the clock tree whose worst setup slack at SS
+exceeds 40 ps is swapped to its RVT twin, which has the same footprint and pins, so no cell
+moves and no wire changes. The swaps on every path that then falls under 15 ps of setup
+slack are taken back, most critical paths first, until every path meets it. Clock-tree cells
+keep their flavour, so the tree's insertion delay and skew stay as signed off. The result
+has its own sign-off configuration (valongo_ede_eco), which holds the frozen layout's logic,
+placement, clock tree, pins and outline. The hand-off views are written from it.
+
 Verification
 ------------
 
@@ -510,8 +519,10 @@ the power grid and static IR drop, DRC and LVS. The project's own checks cover t
 RTL freeze
 ----------
 
-The RTL freezes once the first full pass signs off or its misses are listed. The outline's
-figures are fixed then and join the sign-off limits.
+The RTL is frozen at commit 5c56006, the last commit that changes rtl/. The first full pass
+(floorplan to GDS and sign-off) ran on it, and the outline's figures below are fixed with
+it. Sign-off holds the die and core width and height to these figures as goals. A later RTL
+change needs a reason from a report, a review or a failing test, named in its commit.
 
 .. list-table::
    :header-rows: 1
@@ -522,10 +533,10 @@ figures are fixed then and join the sign-off limits.
      - Frozen
    * - Die width x height, area
      - 67.824 x 339.12 um, 23,000 um2
-     -
+     - 70.308 x 351.540 um, 24,716 um2
    * - Core width x height, area
      - 63.504 x 334.8 um, 21,261 um2
-     -
+     - 65.988 x 347.220 um, 22,912 um2
    * - Utilization at start
      - 51.9%
-     -
+     - 52.52% (cells, taps and macros over the core)

@@ -29,8 +29,10 @@ set first_threshold 40
 
 # candidates
 # Every low-Vt cell outside the clock tree has a regular-Vt twin of the same
-# footprint and pins, so a swap needs no new placement or routing. Clock
-# cells keep their flavour, so the tree's balance stays as signed off.
+# footprint and pins, so a swap needs no new placement or routing. A cell
+# that a clock reaches keeps its flavour, so the tree's balance stays as
+# signed off; the nets that the flow's own gate drivers add are not marked
+# as clock nets, so the timer decides.
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -44,17 +46,16 @@ foreach inst [$block getInsts] {
   set slack 1e9
   set skip 1
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    if {[$net getSigType] ne "CLOCK"} {
-      set skip 0
-    }
     set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-    if {[llength $pin]} {
-      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    if {![llength $pin] || [llength [get_property $pin clocks]]} {
+      set skip 1
+      break
     }
+    set skip 0
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
   }
   if {!$skip && $slack > $first_threshold} {
     lappend candidates [list $inst $master $twin $slack]

@@ -50,5 +50,48 @@ in the last column.
      -
      - 7,171
      - `First placement <first-placement.rst>`_
+   * - full-1
+     - 271bd6e
+     - sign-off
+     - +24.7
+     - 0.0
+     - +12.7
+     - 0
+     - 0
+     - 7,447
+     - `First full pass <first-full-pass.rst>`_
+   * - full-2
+     - b68b11a
+     - sign-off
+     - +33.1
+     - 0.0
+     - +8.5
+     - 0
+     - GDS stale
+     - 7,422
+     - `First full pass <first-full-pass.rst>`_
+   * - full-3
+     - 64f2d33
+     - sign-off, PASS
+     - +33.1
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 7,422
+     - `First full pass <first-full-pass.rst>`_
+   * - eco-1
+     - 7e0e782
+     - sign-off, PASS
+     - +16.5
+     - 0.0
+     - +8.8
+     - 0
+     -
+     - 7,422
+     - `Leakage recovery <leakage-recovery.rst>`_
+
+From full-1 on, slack is sign-off's (setup at SS, hold at FF, func mode) except where the row
+says flow. Overflow counts global-route overflow, and DRC the sign-off deck's markers.
 
 Other records: `Mutants <mutants.rst>`_.

@@ -7,36 +7,48 @@ cross-spectrum over 1 to 8 captures, transforms the normalized sum back and repo
 delay, the fractional delay and the phase of the correlation peak on a 64-bit result bus. It is
 hardened as one flat ASAP7 block, `valongo_ede`, with nine SRAM macros, at 1.125 GHz.
 
-<img src="doc/valongo_ede_placed.png" alt="placed layout" height="480">
+<img src="doc/valongo_ede_routed.png" alt="routed layout" height="480">
 
-The picture shows the placed block (make place at commit d42150e): the receive frame banks on
-the west edge, the transmit frame banks on the east edge and the accumulator above them.
+The picture shows the routed block (make picture, run full-3): the receive frame banks on the
+west edge, the transmit frame banks on the east edge and the accumulator above them, in a
+70.3 x 351.5 um die.
 
 ## Targets and results
 
+Figures are from sign-off of the frozen database (run full-3) unless the run column says
+otherwise. Runs are described in [runs/](runs/README.rst).
+
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, setup WNS | 889 ps, WNS >= 0 at sign-off | +21.4 ps placed, ideal clocks | place-2, d42150e |
-| Placed setup WNS | no worse than -44 ps | +21.4 ps | place-2, d42150e |
-| Estimate time, four captures | 16,000 cycles | 14,638 cycles | bench workload run, 5c56006 |
-| Outline | 5:1, 52% utilization at start | 70.308 x 351.540 um die, 52.52% | place-2, d42150e |
-| Static IR drop per rail | 3% | 1.89% VDD, 2.18% VSS (floorplan estimate) | grid-1, 5c56006 |
-| SLVT share | at most 32% of cells | 0% placed | place-2, d42150e |
-| RVT share after leakage recovery | at least 30% | not yet measured | |
-| Equivalence of the placed netlist with the RTL | equivalent | equivalent | CI, d42150e |
-| Testbench, coverage, mutants | pass, 90% lines and branches | pass | CI, d42150e |
-
-Runs are described in [runs/](runs/README.rst).
+| Setup slack, clk 889 ps at SS, func | >= 0 | +33.1 ps | full-3 |
+| Hold slack at SS and FF | >= 0 | +29.6 ps SS, +8.5 ps FF | full-3 |
+| Shift mode at 200 MHz, setup and hold | >= 0 | +890 ps setup, +29.6 ps hold at SS | full-3 |
+| Port register skew from the mean, clk | 44.5 ps | 9.7 ps at SS | full-3 |
+| cfg_clk against clk at the register file | 30 ps | 5.4 ps at SS | full-3, own check |
+| Clock-pin slew at TT | 60 ps | 37.6 ps | full-3 |
+| Static IR drop per rail at TT | 3% | 0.97% VDD, 0.78% VSS | full-3 |
+| Power at TT on the workload | | 30.96 mW (25.93 mW in the macros, estimate) | full-3 |
+| Estimate time, four captures | 16,000 cycles | 14,638 cycles | bench workload run |
+| Outline | 5:1, 52% utilization at start | 70.308 x 351.540 um, 52.52% at start | full-3 |
+| Placed cells | about 50,000 | 51,339 | full-3 |
+| SLVT share | at most 32% | 0% | full-3, own check |
+| RVT share after leakage recovery | at least 30% | 83.1% (72.2% before) | eco-1, own check |
+| Cell leakage at TT | | 21.8 uW after recovery (29.4 uW before) | eco-1, own check |
+| DRC, LVS, routing | clean | clean (DRC on the sampled windows) | full-3 |
+| Testbench, coverage, mutants | pass, 90% | pass, 99.6% lines, 97.6% branches, 28 of 30 and 17 of 20 mutants | full-3 |
+| Equivalence and RTL comparison of the final netlist | pass | pass | full-3 |
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement are complete. The
-clock tree, routing, GDS and the full sign-off are not yet run, so the design is not signed
-off. The items still open are listed in the table above.
+The frozen design (RTL at commit 5c56006) signs off: `make signoff` gave SIGNOFF PASS for
+`valongo_ede`, and the project's own checks passed. The leakage-recovery ECO database has its
+own configuration, `valongo_ede_eco`, and the hand-off views are written from it. The
+macros' timing and power views are typical-corner only, so macro figures are estimates.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the block plan, with its floorplan, clocking and budgets
+- [doc/plan.rst](doc/plan.rst): the block plan, with its floorplan, clocking, budgets and the
+  RTL freeze
 - [doc/interface.rst](doc/interface.rst): ports, registers, result, resets and timing at the ports
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [tools/README.rst](tools/README.rst): the synthesis, layout, simulation and equivalence tools,
@@ -44,9 +56,10 @@ off. The items still open are listed in the table above.
 
 ## Building and testing
 
-The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator,
-Python 3 and the tools listed in tools/README.rst. Sign-off is the machine's `signoff` command,
-which the project needs and does not contain: only its SIGNOFF PASS counts as signed off.
+The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, KLayout's
+Python module, Verilator, Python 3 and the tools listed in tools/README.rst. Sign-off is the
+machine's `signoff` command, which the project needs and does not contain: only its SIGNOFF
+PASS counts as signed off.
 
 The test command, which CI runs on every landing, is:
 
@@ -57,5 +70,11 @@ sign-off's lock, design, bench, coverage and mutant checks, builds the layout th
 checks the floorplan and scan targets, proves the placed netlist equal to the RTL and runs
 sign-off's early checks on the placed DEF. The last line reads `N passed, N failed`.
 
-Other targets: `make synth`, `floorplan`, `pdn`, `place`, `picture`, `check-floorplan`. Build
-results go to `build/`.
+`make signoff` rebuilds everything from the RTL to the GDS, the leakage-recovery ECO and the
+hand-off views, runs the project's own checks and then sign-off of both databases. It takes
+about 25 minutes on 15 cores. Other targets: `synth`, `floorplan`, `pdn`, `place`, `cts`,
+`route`, `eco`, `finish`, `gds`, `views`, `leakage`, `eco-gds`, `eco-views`, `picture`,
+`own-checks`. Build results go to `build/`.
+
+The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) are in
+`build/valongo_ede_eco/views/` after `make eco-views`.

@@ -81,7 +81,7 @@ in the last column.
      - 7,422
      - `First full pass <first-full-pass.rst>`_
    * - eco-1
-     - 7e0e782
+     - 5da5410
      - sign-off, PASS
      - +16.5
      - 0.0

@@ -45,6 +45,9 @@ The frozen design (RTL at commit 5c56006) signs off: `make signoff` gave SIGNOFF
 own configuration, `valongo_ede_eco`, and the hand-off views are written from it. The
 macros' timing and power views are typical-corner only, so macro figures are estimates.
 
+`signoff/pending` lists one item: the locked limits plan 100,000 cells where the
+specification plans about 50,000, which loosens the size check. The design is within both.
+
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the block plan, with its floorplan, clocking, budgets and the

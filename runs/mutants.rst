@@ -38,3 +38,9 @@ test can fail on it. The bench was left as it is.
 Coverage leaves out one line: the forced phase of 0 for a peak value of 0 + 0j
 (rtl/fine_cordic.sv), which needs a correlation peak of exactly zero while the
 cross-spectrum is not zero. No case reaches it.
+
+The bench's own comparisons were seen to fail on bad expectations: with one bit of the
+result word flipped in a copy of case loopback0 and one receive-frame word changed in a copy
+of case loopback37, it printed ``MISMATCH loopback0 est_data[31:0] [0] got 00000000 expected
+00000001`` and ``MISMATCH loopback37 rx frame [500] got fff5fffc expected fff5ffec``, then
+BENCH FAIL.

@@ -90,6 +90,16 @@ in the last column.
      -
      - 7,422
      - `Leakage recovery <leakage-recovery.rst>`_
+   * - full-4
+     - 3c7ecee
+     - make signoff, clean checkout, PASS
+     - +33.1
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 7,422
+     - `First full pass <first-full-pass.rst>`_
 
 From full-1 on, slack is sign-off's (setup at SS, hold at FF, func mode) except where the row
 says flow. Overflow counts global-route overflow, and DRC the sign-off deck's markers.

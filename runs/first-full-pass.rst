@@ -34,6 +34,14 @@ The third attempt (full-3) passed::
     SIGNOFF PASS valongo_ede: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     figures: setup_slack_ns=0.033091 hold_slack_ns=0.00846 power_mw=30.962 cell_area_um2=7422.2
 
+A fourth run (full-4) repeated make signoff from a clean checkout. It took 25 minutes for
+both databases, gave SIGNOFF PASS for valongo_ede and valongo_ede_eco, and its record check
+found every recorded figure within 2% of runs/signoff.csv::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS valongo_ede: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS valongo_ede_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Figures
 -------
 

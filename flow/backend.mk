@@ -100,8 +100,11 @@ $(ECO_RESULTS)/8_leakage.def $(ECO_RESULTS)/8_leakage.v $(ECO_RESULTS)/8_leakage
 
 leakage: $(ECO_RESULTS)/8_leakage.odb
 
-$(ECO_RESULTS)/8_leakage.gds: $(ECO_RESULTS)/8_leakage.def flow/gds.py
-	$(KLAYOUT_PYTHON) flow/gds.py --def $< --tech $(PLATFORM)/KLayout/asap7.lyt \
+$(STAMPS)/eco_gds: FORCE | $(ECO_RESULTS)/8_leakage.odb
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/leakage flow/gds.py
+
+$(ECO_RESULTS)/8_leakage.gds: $(STAMPS)/eco_gds
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(ECO_RESULTS)/8_leakage.def --tech $(PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fake*' --out $@ 2>&1 | tee $(LOGS)/8_leakage_gds.log
 
 eco-gds: $(ECO_RESULTS)/8_leakage.gds
@@ -109,17 +112,24 @@ eco-gds: $(ECO_RESULTS)/8_leakage.gds
 # hand-off views from the leakage-recovery database
 ECO_VIEW_ENV = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(REPORTS) VIEWS_DIR=$(ECO_VIEWS) FINAL=8_leakage
 
-$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_RESULTS)/8_leakage.odb flow/views.tcl | $(LOGS)
+$(STAMPS)/eco_views: FORCE | $(ECO_RESULTS)/8_leakage.odb
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/leakage flow/views.tcl $(BACKEND_COMMON)
+
+$(ECO_VIEWS)/$(DESIGN).lef: $(STAMPS)/eco_views | $(LOGS)
 	$(ECO_VIEW_ENV) VIEW=lef $(PNR) $(PNR_FLAGS) flow/views.tcl 2>&1 | tee $(LOGS)/eco_views_lef.log
 
-$(ECO_VIEWS)/$(DESIGN)_ss.lib: $(ECO_RESULTS)/8_leakage.odb flow/views.tcl | $(LOGS)
+$(ECO_VIEWS)/$(DESIGN)_ss.lib: $(STAMPS)/eco_views | $(LOGS)
 	$(ECO_VIEW_ENV) VIEW=slow $(PNR) $(PNR_FLAGS) flow/views.tcl 2>&1 | tee $(LOGS)/eco_views_ss.log
 
-$(ECO_VIEWS)/$(DESIGN)_ff.lib: $(ECO_RESULTS)/8_leakage.odb flow/views.tcl | $(LOGS)
+$(ECO_VIEWS)/$(DESIGN)_ff.lib: $(STAMPS)/eco_views | $(LOGS)
 	$(ECO_VIEW_ENV) VIEW=fast $(PNR) $(PNR_FLAGS) flow/views.tcl 2>&1 | tee $(LOGS)/eco_views_ff.log
 
-$(ECO_VIEWS)/$(DESIGN).%: $(ECO_RESULTS)/8_leakage.%
+$(ECO_VIEWS)/$(DESIGN).gds: $(ECO_RESULTS)/8_leakage.gds
 	mkdir -p $(ECO_VIEWS)
 	cp $< $@
+
+$(ECO_VIEWS)/$(DESIGN).%: $(STAMPS)/eco_views
+	mkdir -p $(ECO_VIEWS)
+	cp $(ECO_RESULTS)/8_leakage.$* $@
 
 eco-views: $(foreach file,.lef _ss.lib _ff.lib .gds .v .spef .sdc,$(ECO_VIEWS)/$(DESIGN)$(file))

@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# Hold is repaired to 10 ps, because the SoC's flat timing of two copies
-# reads a few picoseconds worse than the block alone.
-set hold_margin 10
+# Hold needs 10 ps in hand at sign-off, because the SoC's flat timing of two
+# copies reads a few picoseconds worse than the block alone. Sign-off's own
+# extraction read hold 1.7 ps below the flow's at FF, so the flow repairs to
+# 12 ps.
+set hold_margin 12
 
 # The corners are named slow (SS) and fast (FF). Setup is repaired at SS
 # and hold at both, in one session. The dated files are the platform's own

@@ -100,6 +100,26 @@ in the last column.
      - 0
      - 7,422
      - `First full pass <first-full-pass.rst>`_
+   * - full-5
+     - see record
+     - sign-off, PASS
+     - +34.8
+     - 0.0
+     - +14.4
+     - 0
+     - 0
+     - 7,472
+     - `Hold margin <hold-margin.rst>`_
+   * - eco-2
+     - see record
+     - sign-off, PASS
+     - +13.8
+     - 0.0
+     - +13.5
+     - 0
+     - 0
+     - 7,472
+     - `Leakage recovery <leakage-recovery.rst>`_
 
 From full-1 on, slack is sign-off's (setup at SS, hold at FF, func mode) except where the row
 says flow. Overflow counts global-route overflow, and DRC the sign-off deck's markers.

@@ -1,8 +1,8 @@
 Leakage recovery
 ================
 
-The leakage-recovery ECO (flow/leakage.tcl) ran on the frozen, signed-off database of the
-first full pass. It swapped 13,377 LVT cells with more than 40 ps of setup slack to RVT, then
+The leakage-recovery ECO (flow/leakage.tcl) first ran on the frozen, signed-off database of
+the first full pass (eco-1). It swapped 13,377 LVT cells with more than 40 ps of setup slack to RVT, then
 took back 7,758 of them over 15 passes, on every path that fell under 15 ps of setup slack
 at SS.
 
@@ -52,3 +52,15 @@ placement, clock tree, pins and outline of the first full pass::
     SIGNOFF PASS valongo_ede_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Sign-off's own leakage at TT, which includes the macros, went from 1.186 mW to 1.179 mW.
+
+After the hold margin was raised (see Hold margin), the ECO ran again on the new frozen
+database (eco-2). It swapped 13,244 cells and took back 7,867. RVT went from 73.0% to 83.3%
+of cells and the cells' leakage at TT from 29.1 to 21.9 uW, with setup at +15.1 ps at SS and
+hold at +14.1 ps at FF in the flow. In the first sign-off of eco-2 the GDS was older than the
+ECO's DEF, because the GDS rule followed file dates through a rule without a recipe, and
+DRC and LVS found the two different. The ECO's GDS and views now follow content stamps like
+the other stages.
+Sign-off of eco-2 then passed::
+
+    figures: power_mw=30.96 setup_slack_ns=0.013826 hold_slack_ns=0.013483
+    SIGNOFF PASS valongo_ede_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -15,28 +15,28 @@ west edge, the transmit frame banks on the east edge and the accumulator above t
 
 ## Targets and results
 
-Figures are from sign-off of the frozen database (run full-3) unless the run column says
+Figures are from sign-off of the frozen database (run full-5) unless the run column says
 otherwise. Runs are described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup slack, clk 889 ps at SS, func | >= 0 | +33.1 ps | full-3 |
-| Hold slack at SS and FF | >= 0 | +29.6 ps SS, +8.5 ps FF | full-3 |
-| Shift mode at 200 MHz, setup and hold | >= 0 | +890 ps setup, +29.6 ps hold at SS | full-3 |
-| Port register skew from the mean, clk | 44.5 ps | 9.7 ps at SS | full-3 |
-| cfg_clk against clk at the register file | 30 ps | 5.4 ps at SS | full-3, own check |
-| Clock-pin slew at TT | 60 ps | 37.6 ps | full-3 |
-| Static IR drop per rail at TT | 3% | 0.97% VDD, 0.78% VSS | full-3 |
-| Power at TT on the workload | | 30.96 mW (25.93 mW in the macros, estimate) | full-3 |
+| Setup slack, clk 889 ps at SS, func | >= 0 | +34.8 ps | full-5 |
+| Hold slack at SS and FF | >= 0, 10 ps in hand | +37.7 ps SS, +14.4 ps FF | full-5 |
+| Shift mode at 200 MHz, setup and hold | >= 0 | +890 ps setup at SS, +14.4 ps hold at FF | full-5 |
+| Port register skew from the mean, clk | 44.5 ps | 12.4 ps at SS | full-5 |
+| cfg_clk against clk at the register file | 30 ps | 6.4 ps at SS | full-5, own check |
+| Clock-pin slew at TT | 60 ps | 37.7 ps | full-5 |
+| Static IR drop per rail at TT | 3% | 0.97% VDD, 0.78% VSS | full-5 |
+| Power at TT on the workload | | 30.98 mW (25.93 mW in the macros, estimate) | full-5 |
 | Estimate time, four captures | 16,000 cycles | 14,638 cycles | bench workload run |
-| Outline | 5:1, 52% utilization at start | 70.308 x 351.540 um, 52.52% at start | full-3 |
-| Placed cells | about 50,000 | 51,339 | full-3 |
-| SLVT share | at most 32% | 0% | full-3, own check |
-| RVT share after leakage recovery | at least 30% | 83.1% (72.2% before) | eco-1, own check |
-| Cell leakage at TT | | 21.8 uW after recovery (29.4 uW before) | eco-1, own check |
-| DRC, LVS, routing | clean | clean (DRC on the sampled windows) | full-3 |
-| Testbench, coverage, mutants | pass, 90% | pass, 99.6% lines, 97.6% branches, 28 of 30 and 17 of 20 mutants | full-3 |
-| Equivalence and RTL comparison of the final netlist | pass | pass | full-3 |
+| Outline | 5:1, 52% utilization at start | 70.308 x 351.540 um, 52.52% at start | full-5 |
+| Placed cells | about 50,000 | 51,985 | full-5 |
+| SLVT share | at most 32% | 0% | full-5, own check |
+| RVT share after leakage recovery | at least 30% | 83.3% (73.0% before) | eco-2, own check |
+| Cell leakage at TT | | 21.9 uW after recovery (29.1 uW before) | eco-2, own check |
+| DRC, LVS, routing | clean | clean (DRC on the sampled windows) | full-5 |
+| Testbench, coverage, mutants | pass, 90% | pass, 99.6% lines, 97.6% branches, 28 of 30 and 17 of 20 mutants | full-5 |
+| Equivalence and RTL comparison of the final netlist | pass | pass | full-5 |
 
 ## Status
 

@@ -101,7 +101,7 @@ in the last column.
      - 7,422
      - `First full pass <first-full-pass.rst>`_
    * - full-5
-     - see record
+     - 73ec733
      - sign-off, PASS
      - +34.8
      - 0.0
@@ -111,7 +111,7 @@ in the last column.
      - 7,472
      - `Hold margin <hold-margin.rst>`_
    * - eco-2
-     - see record
+     - 73ec733
      - sign-off, PASS
      - +13.8
      - 0.0

@@ -115,8 +115,9 @@ testbench (``+test=NAME``) and cases under ``tests/cases``.
    * - DR-16
      - No hold margin for the flat timing of two instances at the SoC level.
      - minor
-     - Hold is repaired to a 10 ps margin.
-     - Final hold slack at FF in the run record
+     - Hold keeps 10 ps at sign-off. The flow repairs it to 12 ps, because sign-off's own
+       extraction reads about 2 ps less.
+     - Final hold slack at FF in the run record (Hold margin)
    * - DR-17
      - The reset synchronizers are cleared asynchronously, so their outputs fall at an
        untimed moment. A flip-flop that reads them directly can see the reset one cycle

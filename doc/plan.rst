@@ -33,8 +33,9 @@ Targets
    * - Configuration clock (cfg_clk)
      - 1,778 ps, clk divided by two in the SoC, rising edges coincident with clk
    * - Corners
-     - Setup at SS (0.63 V, 100 C). Hold at SS and FF, repaired to a margin of 10 ps for the
-       SoC's flat timing. Power, static IR drop and leakage at TT.
+     - Setup at SS (0.63 V, 100 C). Hold at SS and FF, with 10 ps in hand at sign-off for
+       the SoC's flat timing (the flow repairs to 12 ps). Power, static IR drop and leakage
+       at TT.
    * - Uncertainty
      - 27 ps setup and 8 ps hold, with 5% OCV on extracted parasitics
    * - Modes

@@ -120,6 +120,16 @@ in the last column.
      - 0
      - 7,472
      - `Leakage recovery <leakage-recovery.rst>`_
+   * - full-6
+     - f8f3157
+     - make signoff, clean checkout, PASS
+     - +34.8
+     - 0.0
+     - +14.4
+     - 0
+     - 0
+     - 7,472
+     - `Hold margin <hold-margin.rst>`_
 
 From full-1 on, slack is sign-off's (setup at SS, hold at FF, func mode) except where the row
 says flow. Overflow counts global-route overflow, and DRC the sign-off deck's markers.

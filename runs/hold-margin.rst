@@ -43,3 +43,10 @@ SIGNOFF PASS.
 
     SIGNOFF PASS valongo_ede: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     figures: setup_slack_ns=0.034823 hold_slack_ns=0.014396 power_mw=30.978 cell_area_um2=7472.5
+
+make signoff from a clean checkout of f8f3157 (full-6) then took 24 minutes and reproduced every
+recorded figure of both databases within 2%::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS valongo_ede: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS valongo_ede_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

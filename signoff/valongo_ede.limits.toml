@@ -62,3 +62,8 @@ output_ns = [0.0, 0.98]
 [[goal]]
 figure = "bench_estimate_cycles"
 max = 16000
+
+# outline fixed at RTL freeze: 70.308 x 351.540 um, from 52% utilization at start
+[[goal]]
+figure = "die_area_um2"
+max = 24716.1

@@ -24,6 +24,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS)
 
 include flow/backend.mk
+include flow/reports.mk
 include checks/checks.mk
 
 .PHONY: all synth floorplan pdn place picture check-floorplan ci clean

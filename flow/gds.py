@@ -52,7 +52,11 @@ def main():
     extra = [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
     for cell in extra:
         cell.prune_cell()
-    layout.write(args.out)
+
+    # The stream carries no dates, so that the same DEF always gives the same bytes.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}: top {top.name}, {len(list(top.called_cells()))} cells")
 
 

@@ -80,18 +80,25 @@ $(REPORTS)/4_place_%.summary.rpt: $(STAMPS)/timing
 
 place: $(REPORTS)/4_place_func.summary.rpt $(REPORTS)/4_place_shift.summary.rpt
 
-# layout picture
-$(RESULTS)/$(DESIGN).png: $(RESULTS)/4_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) RESOLUTION=0.25 \
-	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+# layout pictures of the released database
+# The database is named by its absolute path, which has no rule, so that a picture never
+# starts a rebuild of the layout.
+PICTURES := build/pictures
+PICTURE_DEF := $(abspath $(ECO_RESULTS)/8_leakage.def)
+
+$(PICTURES):
+	mkdir -p $@
+
+$(PICTURES)/$(DESIGN)_eco.png: $(PICTURE_DEF) flow/picture.tcl flow/settings.tcl | $(PICTURES) $(LOGS)
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) RESOLUTION=0.4 \
+	  $(OPENROAD) -gui -exit -no_init flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	test -s $@
 
-$(RESULTS)/$(DESIGN)_final.png: $(RESULTS)/7_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) RESOLUTION=0.25 \
-	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(LOGS)/picture_final.log
-	test -s $@
+doc/%.png: $(PICTURES)/%.png
+	cp $< $@
 
-picture: $(RESULTS)/$(DESIGN).png $(RESULTS)/$(DESIGN)_final.png
+picture: doc/$(DESIGN)_eco.png
 
 # floorplan and scan targets
 check-floorplan: $(RESULTS)/4_place.def

@@ -7,11 +7,14 @@ cross-spectrum over 1 to 8 captures, transforms the normalized sum back and repo
 delay, the fractional delay and the phase of the correlation peak on a 64-bit result bus. It is
 hardened as one flat ASAP7 block, `valongo_ede`, with nine SRAM macros, at 1.125 GHz.
 
-<img src="doc/valongo_ede_routed.png" alt="routed layout" height="480">
+<img src="doc/valongo_ede_eco.png" alt="routed layout of the leakage-recovery ECO database" height="480">
 
-The picture shows the routed block (make picture, run full-3): the receive frame banks on the
-west edge, the transmit frame banks on the east edge and the accumulator above them, in a
-70.3 x 351.5 um die.
+The picture shows the released database, the leakage-recovery ECO of run eco-2 (make picture),
+with the macros highlighted over the routing on M4 to M7. The receive frame banks stand on the
+west edge of the 70.3 x 351.5 um die, the transmit frame banks on the east edge and the
+accumulator above them. The receive stream and result pins are on the north edge, the transmit
+stream pins on the south edge, and the AXI4-Lite, clock, reset, timestamp and scan pins on the
+west edge.
 
 ## Targets and results
 

@@ -95,10 +95,16 @@ $(PICTURES)/$(DESIGN)_eco.png: $(PICTURE_DEF) flow/picture.tcl flow/settings.tcl
 	  $(OPENROAD) -gui -exit -no_init flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	test -s $@
 
+$(PICTURES)/$(DESIGN)_units.png: $(PICTURE_DEF) flow/unit_picture.py | $(PICTURES) $(LOGS)
+	rm -f $@
+	$(KLAYOUT_PYTHON) flow/unit_picture.py --def $< --lef $(GDS_LEFS) \
+	  --title "$(DESIGN)_eco placement" --out $@ 2>&1 | tee $(LOGS)/unit_picture.log
+	test -s $@
+
 doc/%.png: $(PICTURES)/%.png
 	cp $< $@
 
-picture: doc/$(DESIGN)_eco.png
+picture: doc/$(DESIGN)_eco.png doc/$(DESIGN)_units.png
 
 # floorplan and scan targets
 check-floorplan: $(RESULTS)/4_place.def

@@ -346,6 +346,26 @@ length of the block through their transport stages. The start decision reaches b
 through pipelines matched to the transports, so both frames start in the same sample slot.
 No band may start above about 60% cell density, measured beside its macros.
 
+.. figure:: valongo_ede_units.png
+   :alt: placed cells of valongo_ede coloured by unit, with the macros and pin groups named
+
+   Placed cells of the leakage-recovery ECO database (run eco-2, the placement of run full-5)
+   coloured by unit. Buffers added by the flow take the colour of the unit they drive, and the
+   clock tree, clock gates and reset synchronizers are grey. Made by make picture.
+
+The placement follows the data flow from south to north. Transmit samples enter at the south
+edge and are registered in the south-east corner. The engine's multipliers and twiddle ROMs
+fill the south band and the lower half of the space between the bank columns, and the
+butterfly and both crossbars lie at the height of banks 1 and 2, so the butterfly buses stay
+between the columns. The cross-spectrum lanes sit at the north end of the frames band and
+along the accumulator, normalize lies on the west edge beside them, and peak and fine fill the
+north band next to the result pins.
+
+Two units lie far from their pins. The register file is placed beside clk and rst_n, about
+150 um north of the AXI4-Lite pins, and the receive stream's port registers are placed on the
+west edge of the accumulator band, about 135 um south of the receive pins. The band table puts
+them in the south and north bands.
+
 The macro pins are all on the left edge in M4. The transmit banks and the accumulator stand
 on the east edge in R0, and the receive banks on the west edge mirrored (MY), so all pin
 edges face the logic. A strip at half density in front of each pin edge keeps room for the

@@ -59,6 +59,8 @@ about half. The placed count is compared with the specification's estimate in th
   RTL freeze
 - [doc/interface.rst](doc/interface.rst): ports, registers, result, resets and timing at the ports
 - [doc/design_review.rst](doc/design_review.rst): the review table
+- [doc/integration.rst](doc/integration.rst): the abstract, clocks, resets, port budgets, scan,
+  power and hand-off files for the two instances in the SoC
 - [tools/README.rst](tools/README.rst): the synthesis, layout, simulation and equivalence tools,
   their versions and which runs each step
 

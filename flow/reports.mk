@@ -8,25 +8,53 @@ $(REPORTS)/hold_buffers.rpt: $(RESULTS)/7_final.odb $(RESULTS)/7_final.spef flow
 
 hold-buffers: $(REPORTS)/hold_buffers.rpt
 
-reports: hold-buffers clock-tree
+reports: hold-buffers clock-tree closure
 
 # The reports below take seconds and read the databases as they stand, so
 # they run every time and never ask make to rebuild a database.
 DATABASE_final := $(RESULTS)/7_final
 DATABASE_eco := $(ECO_RESULTS)/8_leakage
+
+# SPEF_final and SPEF_eco may name another extraction of the same layout,
+# and VARIANT then keeps its reports apart
+SPEF_final := $(DATABASE_final).spef
+SPEF_eco := $(DATABASE_eco).spef
+VARIANT :=
 CLOCK_TREE_CORNERS := slow fast typical
 
 .PHONY: clock-tree clock-tree-final clock-tree-eco
 
 # clock tree by branch, one session a corner
 clock-tree-final clock-tree-eco: clock-tree-%: | $(REPORTS) $(LOGS)
-	rm -f $(REPORTS)/clock_tree_$*.rpt $(REPORTS)/clock_tree_$*_*.rpt
+	rm -f $(REPORTS)/clock_tree_$*$(VARIANT).rpt $(foreach corner,$(CLOCK_TREE_CORNERS),$(REPORTS)/clock_tree_$*$(VARIANT)_$(corner).rpt)
 	for corner in $(CLOCK_TREE_CORNERS); do \
-	  $(REPORT_ENV) CORNER=$$corner DATABASE=$(DATABASE_$*).odb SPEF=$(DATABASE_$*).spef \
-	    REPORT=$(REPORTS)/clock_tree_$*_$$corner.rpt $(PNR) $(PNR_FLAGS) flow/clock_tree.tcl \
-	    > $(LOGS)/clock_tree_$*_$$corner.log 2>&1 || { tail -5 $(LOGS)/clock_tree_$*_$$corner.log; exit 1; }; \
+	  $(REPORT_ENV) CORNER=$$corner DATABASE=$(DATABASE_$*).odb SPEF=$(SPEF_$*) \
+	    REPORT=$(REPORTS)/clock_tree_$*$(VARIANT)_$$corner.rpt $(PNR) $(PNR_FLAGS) flow/clock_tree.tcl \
+	    > $(LOGS)/clock_tree_$*$(VARIANT)_$$corner.log 2>&1 || { tail -5 $(LOGS)/clock_tree_$*$(VARIANT)_$$corner.log; exit 1; }; \
 	done
-	cat $(foreach corner,$(CLOCK_TREE_CORNERS),$(REPORTS)/clock_tree_$*_$(corner).rpt) > $(REPORTS)/clock_tree_$*.rpt
-	cat $(REPORTS)/clock_tree_$*.rpt
+	cat $(foreach corner,$(CLOCK_TREE_CORNERS),$(REPORTS)/clock_tree_$*$(VARIANT)_$(corner).rpt) > $(REPORTS)/clock_tree_$*$(VARIANT).rpt
+	cat $(REPORTS)/clock_tree_$*$(VARIANT).rpt
 
 clock-tree: clock-tree-final clock-tree-eco
+
+# worst paths by endpoint class, one session a mode and corner
+REPORTS_final := $(REPORTS)
+REPORTS_eco := $(ECO_RESULTS)/reports
+CLOSURE_SESSIONS := func_slow func_fast shift_slow shift_fast
+
+.PHONY: closure closure-final closure-eco
+
+closure-final closure-eco: closure-%: | $(LOGS)
+	mkdir -p $(REPORTS_$*)
+	rm -f $(REPORTS_$*)/closure_$*$(VARIANT).rpt $(foreach session,$(CLOSURE_SESSIONS),$(REPORTS_$*)/closure_$*$(VARIANT)_$(session).rpt)
+	for session in $(CLOSURE_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  $(STAGE_ENV) MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc \
+	    DATABASE=$(DATABASE_$*).odb SPEF=$(SPEF_$*) REPORT=$(REPORTS_$*)/closure_$*$(VARIANT)_$$session.rpt \
+	    $(PNR) $(PNR_FLAGS) flow/closure.tcl > $(LOGS)/closure_$*$(VARIANT)_$$session.log 2>&1 \
+	    || { tail -5 $(LOGS)/closure_$*$(VARIANT)_$$session.log; exit 1; }; \
+	done
+	cat $(foreach session,$(CLOSURE_SESSIONS),$(REPORTS_$*)/closure_$*$(VARIANT)_$(session).rpt) > $(REPORTS_$*)/closure_$*$(VARIANT).rpt
+	grep -E '^worst|^(setup|hold) +[0-9.-]+ ps with' $(REPORTS_$*)/closure_$*$(VARIANT).rpt
+
+closure: closure-final closure-eco

@@ -19,6 +19,8 @@ foreach file [list $database $parasitics $constraints] {
 read_corners [list $corner]
 read_db $database
 set ::clock_tree_built 1
+
+# func.sdc holds scan_en at 0 only when this is set, as sign-off does
 set ::env(SIGNOFF_MODE) func
 read_spef $parasitics
 if {[read_constraints $constraints]} {

@@ -308,6 +308,112 @@ it. Gated and ungated branches are tapped at the same trunk level, with the dela
 gate allowed for. cfg_clk drives a small tree over the register file, and its insertion
 delay is matched to that of clk at the same registers.
 
+The tree as built is measured on the frozen database of run full-5 by ``make clock-tree``
+(flow/clock_tree.tcl at commit 1e3f549), in func mode with the layout's extracted parasitics
+and one corner loaded at a time. An arrival is the rising edge at a clock pin, counted from the
+clock port and taken midway between the early and late arrival, and skew is the spread of the
+arrivals in a row. The ECO database of run eco-2 gives the same figures within 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Clock and branch
+     - Pins
+     - SS, ps (skew)
+     - FF, ps (skew)
+   * - clk, all registers
+     - 6,959
+     - 134.7 to 210.1 (75.4)
+     - 82.2 to 133.2 (51.1)
+   * - clk, ungated registers
+     - 821
+     - 194.2 to 205.1 (10.9)
+     - 117.3 to 125.6 (8.4)
+   * - clk, port registers
+     - 192
+     - 193.0 to 209.4 (16.4)
+     - 117.3 to 130.9 (13.6)
+   * - clk, fft_gate
+     - 2,023
+     - 190.8 to 198.2 (7.4)
+     - 119.7 to 127.8 (8.1)
+   * - clk, xspec_gate
+     - 1,525
+     - 193.2 to 201.9 (8.7)
+     - 118.0 to 125.7 (7.7)
+   * - clk, normalize_gate
+     - 813
+     - 195.8 to 210.1 (14.2)
+     - 117.1 to 129.8 (12.7)
+   * - clk, peak_gate
+     - 706
+     - 198.6 to 207.9 (9.2)
+     - 124.9 to 131.4 (6.5)
+   * - clk, fine_gate
+     - 551
+     - 197.2 to 210.0 (12.9)
+     - 125.5 to 133.2 (7.7)
+   * - clk, frame[0] read_gate, read data registers
+     - 128
+     - 203.3 to 205.3 (1.9)
+     - 126.7 to 128.5 (1.8)
+   * - clk, frame[1] read_gate, read data registers
+     - 128
+     - 198.9 to 205.7 (6.8)
+     - 121.3 to 125.0 (3.7)
+   * - clk, accumulator read_gate, read data registers
+     - 256
+     - 201.3 to 206.2 (4.9)
+     - 120.8 to 125.7 (4.9)
+   * - clk, frame[0] memory_gate, macro clock pins
+     - 8
+     - 185.9 to 192.1 (6.2)
+     - 111.8 to 118.1 (6.3)
+   * - clk, frame[1] memory_gate, macro clock pins
+     - 8
+     - 185.1 to 188.7 (3.6)
+     - 110.8 to 114.5 (3.7)
+   * - clk, accumulator memory_gate, macro clock pin
+     - 1
+     - 173.7
+     - 104.6
+   * - clk, frame memory_gate, read_half registers
+     - 8
+     - 134.7 to 137.2 (2.5)
+     - 82.2 to 84.5 (2.3)
+   * - cfg_clk, all registers (none gated)
+     - 254
+     - 203.8 to 216.8 (13.0)
+     - 124.0 to 133.3 (9.3)
+   * - cfg_clk, port registers
+     - 38
+     - 204.6 to 215.8 (11.2)
+     - 125.4 to 132.4 (7.0)
+
+The clk tree holds 244 buffers, no inverters and 11 clock gates, and the cfg_clk tree 19
+buffers and no gate. All registers of clk outside the memory gates arrive within 190.8 to
+210.1 ps at SS and 117.1 to 133.2 ps at FF, so gated and ungated branches are balanced to
+about 20 ps. The macro clock pins arrive 6 to 25 ps ahead of the clk mean of 198.5 ps at SS,
+as intended for SRAM hold. The skew of 75 ps over all clk registers comes from the eight
+read_half registers, which hang on the memory gate outputs ahead of the macro clock buffers and
+arrive about 63 ps before the mean at SS. They sample the read address beside the banks, and
+their paths keep more than 250 ps of setup at SS. The cfg_clk registers arrive 7.8 ps after
+the clk mean at SS (206.3 against 198.5 ps).
+
+Sign-off extracts the same layout itself, and with its parasitics the same script reads the
+clk mean 0.9 ps later and the cfg_clk mean 5.5 ps later (199.4 and 211.8 ps at SS, 125.2 and
+131.6 ps at FF). These means equal the clock arrivals in sign-off's report. With them cfg_clk
+arrives about 12 ps after the clk mean at SS, against 7.8 ps with the layout's own
+extraction, and still well inside the 30 ps allowed at the register file.
+
+The clock network draws 4.74 mW at TT with every gate open (clk 4.60 mW, cfg_clk 0.14 mW),
+counting the tree cells and the switching of the nets they drive. Of this, 0.69 mW on clk
+and all 0.14 mW on cfg_clk are ungated and toggle in every cycle. The figure does not change
+between data activities of 0.1 and 0.3 at the inputs. The clock pins' own internal power
+belongs to the registers and macros. Sign-off's workload run gives the clock network
+1.10 mW, since the gated branches toggle only while their units run.
+
 Floorplan
 ---------
 

@@ -25,6 +25,7 @@ STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS)
 
 include flow/backend.mk
 include flow/reports.mk
+include flow/handoff.mk
 include checks/checks.mk
 
 .PHONY: all synth floorplan pdn place picture check-floorplan ci clean
@@ -138,7 +139,7 @@ ci:
 	bash checks/ci.sh
 
 # whole sign-off: the sign-off command and the project's own checks
-signoff: gds views eco-gds eco-views
+signoff: gds views eco-gds eco-views handoff
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) check-vt VT_DESIGN=$(ECO_RESULTS)/8_leakage.def VT_FLAGS=--eco VT_REPORT=$(REPORTS)/vt_mix_eco.rpt || status=1; \

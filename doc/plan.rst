@@ -301,10 +301,12 @@ are on ungated leaves, so a capture can start in any cycle and the port register
 within sign-off's port skew.
 
 The clk pin is on the west edge near the middle of the height. The tree is a trunk along the
-strip with branches into each band. The macro clock pins are tapped earlier on the trunk
-than the registers that drive them, which gives the SRAM inputs their 50 ps of hold without
-chains of hold buffers. The read paths gain the same time and the macro input setup loses
-it. Gated and ungated branches are tapped at the same trunk level, with the delay of the
+strip with branches into each band. The macro clock pins are taken from an earlier point of
+the tree than the registers that drive them, so that the SRAM inputs get part of their 50 ps
+of hold from the clock. The read paths gain the same time and the macro input setup loses
+it. Each memory's clock gate hangs on the root buffer of clk, which is the earliest point,
+and the gate, its driver and the bank column still leave only 6 to 25 ps of lead, so hold
+repair adds buffers for the rest (runs, Hold buffers). Gated and ungated branches are tapped at the same trunk level, with the delay of the
 gate allowed for. cfg_clk drives a small tree over the register file, and its insertion
 delay is matched to that of clk at the same registers.
 

@@ -156,6 +156,8 @@ def handoff_report(arguments):
 
     order = ("SLVT", "LVT", "RVT")
     lines = [
+        "Vt mix and leakage at TT before and after leakage recovery, written by make handoff",
+        "",
         f"run            {arguments.run}",
         f"source commit  {arguments.commit}",
         f"before         {arguments.before} (frozen)",

@@ -20,15 +20,21 @@ $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_REPORTS):
 
 # views
 # The first line of each text view names the writer and its version, and
-# is left out of the hand-off.
-$(addprefix $(HANDOFF)/$(DESIGN),.lef _ss.lib _ff.lib): $(HANDOFF)/%: $(ECO_VIEWS)/% | $(HANDOFF)
-	sed -e '1{/generated-by: /d}' $< > $@
+# gives way to a line of the hand-off's own.
+HANDOFF_NOTE := written by make handoff from the leakage-recovery database, see manifest.txt
+
+$(HANDOFF)/$(DESIGN).lef: $(ECO_VIEWS)/$(DESIGN).lef | $(HANDOFF)
+	{ echo '# $(HANDOFF_NOTE)'; sed -e '1{/generated-by: /d}' $<; } > $@
+
+$(addprefix $(HANDOFF)/$(DESIGN),_ss.lib _ff.lib): $(HANDOFF)/%: $(ECO_VIEWS)/% | $(HANDOFF)
+	{ echo '/* $(HANDOFF_NOTE) */'; sed -e '1{/generated-by: /d}' $<; } > $@
 
 # The driving cells name the slow corner's library, which the top lacks at
 # the other corners, so the name is dropped and the cell is found in
 # whichever library is loaded. The list of the kit's files goes too.
 $(HANDOFF)/$(DESIGN).sdc: $(ECO_VIEWS)/$(DESIGN).sdc | $(HANDOFF)
-	sed -e '1{/generated-by: /d}' -e '/^# libraries: /d' -e 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $< > $@
+	{ echo '# $(HANDOFF_NOTE)'; sed -e '1{/generated-by: /d}' -e '/^# libraries: /d' \
+	  -e 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $<; } > $@
 
 $(addprefix $(HANDOFF)/$(DESIGN),.v .spef): $(HANDOFF)/%: $(ECO_VIEWS)/% | $(HANDOFF)
 	cp $< $@

@@ -37,7 +37,7 @@ def main():
         sys.exit(f"no database {arguments.database}")
 
     lines = [
-        f"{arguments.design} hand-off",
+        f"{arguments.design} hand-off, written by make handoff",
         "",
         f"database  {arguments.database}",
         f"run       {arguments.run}",
@@ -47,10 +47,11 @@ def main():
         *[f"  {path}" for path in arguments.inputs],
         "A commit of the hand-off files alone leaves it unchanged.",
         "",
-        "The LEF, the Liberty models and the SDC leave out the writer's first line, which names",
-        "the router and its version. The SDC also leaves out the list of the kit's Liberty files",
-        "that the ECO session read, and the library name in each set_driving_cell, which is the",
-        "slow corner's and would stop the file from being read at another corner.",
+        "The LEF, the Liberty models and the SDC have a first line of their own in place of the",
+        "writer's, which names the router and its version. The SDC also leaves out the list of",
+        "the kit's Liberty files that the ECO session read, and the library name in each",
+        "set_driving_cell, which is the slow corner's and would stop the file from being read at",
+        "another corner.",
         "",
         "The checksums hold for this database. A rebuild of the database that changes it",
         "changes them too, and the committed copies must then be renewed.",

@@ -38,7 +38,7 @@ proc is_macro {cell} {
 proc arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return 0.0
+    error "no rising arrival at [get_full_name $pin] in the $corner corner"
   }
   return [expr {($early + $late) / 2.0}]
 }

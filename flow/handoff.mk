@@ -6,7 +6,11 @@ HANDOFF_COMMITTED := $(foreach file,.lef _ss.lib _ff.lib .sdc,$(DESIGN)$(file)) 
 
 # run of the ECO database, as the run table names it
 HANDOFF_RUN := eco-2
-HANDOFF_INPUTS := rtl constraints design.json tools \
+
+# The inputs are the files that the stages' stamps hash, from synthesis to
+# the views, so that the commit moves exactly when the database would be
+# rebuilt.
+HANDOFF_INPUTS := rtl constraints design.json tools/synth.tcl tools/tools.mk \
   $(addprefix flow/,floorplan.tcl pdn.tcl place.tcl cts.tcl route.tcl eco.tcl finish.tcl leakage.tcl \
   views.tcl gds.py backend.tcl common.tcl settings.tcl)
 HANDOFF_COMMIT = $(shell git log -1 --format=%H -- $(HANDOFF_INPUTS))

@@ -42,7 +42,7 @@ database or of its views, taken as the files that the stages' stamps hash. These
 constraints/, design.json, the synthesis script and make include under tools/, the layout
 stages with their settings and procs, and the GDS and view writers. Committing the hand-off
 files leaves it unchanged, so the committed manifest can equal a rebuilt one. For this build it
-is 7c911a0, the GDS writer's change below. The manifest script stops when any of those inputs
+is 81a618b, the change to the arrival helper, which rebuilt the database from the clock tree on with every view and checksum unchanged. The manifest script stops when any of those inputs
 has uncommitted changes.
 
 The router's first line in the LEF, the Liberty models and the SDC names the tool and its

@@ -130,6 +130,26 @@ in the last column.
      - 0
      - 7,472
      - `Hold margin <hold-margin.rst>`_
+   * - full-7
+     - 8db13d0
+     - sign-off, PASS, DEF identical to full-5
+     - +34.8
+     - 0.0
+     - +14.4
+     - 0
+     - 0
+     - 7,472
+     - `Hand-off package <handoff.rst>`_
+   * - eco-3
+     - 8db13d0
+     - sign-off, PASS, views equal to the committed ones
+     - +13.8
+     - 0.0
+     - +13.5
+     - 0
+     - 0
+     - 7,472
+     - `Hand-off package <handoff.rst>`_
 
 From full-1 on, slack is sign-off's (setup at SS, hold at FF, func mode) except where the row
 says flow. Overflow counts global-route overflow, and DRC the sign-off deck's markers.

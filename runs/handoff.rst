@@ -41,9 +41,14 @@ The commit in the manifest and the Vt-mix report is the last one that changed an
 database or of its views, taken as the files that the stages' stamps hash. These are rtl/,
 constraints/, design.json, the synthesis script and make include under tools/, the layout
 stages with their settings and procs, and the GDS and view writers. Committing the hand-off
-files leaves it unchanged, so the committed manifest can equal a rebuilt one. For this build it
-is 81a618b, the change to the arrival helper, which rebuilt the database from the clock tree on with every view and checksum unchanged. The manifest script stops when any of those inputs
-has uncommitted changes.
+files leaves it unchanged, so the committed manifest can equal a rebuilt one. The script stops
+when any of those inputs has uncommitted changes.
+
+The first build named 7c911a0, the GDS writer's change below. Commit 81a618b then changed the
+arrival helper in flow/backend.tcl, an input of every stage from the clock tree on. ``make
+handoff`` rebuilt both databases and the views from the clock tree, and every checksum in the
+manifest came out unchanged. Only the commit lines of the manifest and the Vt-mix report moved,
+and the copies were renewed with ``make handoff-update``.
 
 The router's first line in the LEF, the Liberty models and the SDC names the tool and its
 version, and is replaced by a line naming ``make handoff``. The SDC also loses its second line,
@@ -263,16 +268,13 @@ Liberty models, so their leakage is an estimate.
 Open items
 ----------
 
-- A full sign-off was not run. ``signoff validate`` accepted the configuration, and ``signoff
-  run signoff/valongo_ede_eco.toml --only rebuilt`` passed 6 of 6 items.
+- The first build was checked by ``signoff validate`` and ``signoff run
+  signoff/valongo_ede_eco.toml --only rebuilt`` (6 of 6 items). After the rebuild, full sign-off
+  of the ECO database (run eco-3, commit 8db13d0) passed, its rebuilt check with 6 of 6 items.
 - The model turns the resets' max delay without clock latency into a setup arc against their
   clock (rst_n -182.6 ps at SS), which the top will time as a synchronous check. These arcs were
   not compared with the timer, nor were the models' minimum period and clock tree arcs.
 - The SDC binds the port budgets to a register clock pin inside the block (-reference_pin), so
   the top can read it only with the block's netlist.
 - A commit that changes an input of the database changes the manifest's commit. The committed
-  copies must then be renewed with ``make handoff-update`` once the database is rebuilt. 81a618b
-  has since changed flow/backend.tcl, an input of every stage from the clock tree on, and the
-  database here was not rebuilt with it. The committed copies name 7c911a0, so the next ``make
-  signoff`` rebuilds the database and its rebuilt check will fail on the two commit lines at
-  least, until the copies are renewed.
+  copies must then be renewed with ``make handoff-update`` once the database is rebuilt.

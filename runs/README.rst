@@ -150,9 +150,19 @@ in the last column.
      - 0
      - 7,472
      - `Hand-off package <handoff.rst>`_
+   * - release-1.0
+     - d787d73
+     - make signoff, clean checkout, signoff run --release, PASS
+     - +34.8
+     - 0.0
+     - +14.4
+     - 0
+     - 0
+     - 7,472
+     - `Release 1.0 <release-1.0.rst>`_
 
 From full-1 on, slack is sign-off's (setup at SS, hold at FF, func mode) except where the row
 says flow. Overflow counts global-route overflow, and DRC the sign-off deck's markers.
 
 Other records: `Mutants <mutants.rst>`_, `Hold buffers <hold-buffers.rst>`_, `Closure <closure.rst>`_,
-`Hand-off package <handoff.rst>`_.
+`Hand-off package <handoff.rst>`_, `Release 1.0 <release-1.0.rst>`_.

@@ -45,7 +45,7 @@ files leaves it unchanged, so the committed manifest can equal a rebuilt one. Th
 when any of those inputs has uncommitted changes.
 
 The first build named 7c911a0, the GDS writer's change below. Commit 81a618b then changed the
-arrival helper in flow/backend.tcl, an input of every stage from the clock tree on. ``make
+arrival procedure in flow/backend.tcl, an input of every stage from the clock tree on. ``make
 handoff`` rebuilt both databases and the views from the clock tree, and every checksum in the
 manifest came out unchanged. Only the commit lines of the manifest and the Vt-mix report moved,
 and the copies were renewed with ``make handoff-update``.

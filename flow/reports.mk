@@ -58,3 +58,13 @@ closure-final closure-eco: closure-%: | $(LOGS)
 	grep -E '^worst|^(setup|hold) +[0-9.-]+ ps with' $(REPORTS_$*)/closure_$*$(VARIANT).rpt
 
 closure: closure-final closure-eco
+
+# the release figures, from both sign-off runs and the flow's reports
+.PHONY: figures
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+figures: | $(REPORTS)
+	$(PYTHON) flow/figures.py --final build/signoff/$(DESIGN)/report.json --eco build/signoff/$(DESIGN)_eco/report.json \
+	  --hold-buffers $(REPORTS)/hold_buffers.rpt --vt-mix $(HANDOFF)/vt_mix.rpt --summary $(REPORTS)/7_final.summary.rpt \
+	  --def $(RESULTS)/7_final.def --lef $(CELL_LEFS) > $(REPORTS)/figures.rpt
+	cat $(REPORTS)/figures.rpt

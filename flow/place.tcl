@@ -15,6 +15,101 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# spare cells
+# Groups of spare cells for later metal-only changes stand on a grid over
+# the core, clear of the macros, each with its own tie cell. Their inputs
+# are tied low and their outputs left open. The kit's library has no 2:1
+# multiplexer, so the AO22 with the group's inverter makes one. The spare
+# flop stays free of dont_touch, which would stop the tree builder; its
+# clock is tied low, so no tree reaches it.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc spare_clear {x y} {
+  global macro_boxes dbu spare_keepout
+  set keep [expr {round($spare_keepout * $dbu)}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $keep && $x < $x1 + $keep && $y > $y0 - $keep && $y < $y1 + $keep} {
+      return 0
+    }
+  }
+  return 1
+}
+set spare_groups {}
+set spare_skipped {}
+for {set y [expr {[$core yMin] + round($spare_pitch_y / 2.0 * $dbu)}]} {$y < [$core yMax]} {incr y [expr {round($spare_pitch_y * $dbu)}]} {
+  # a group that falls on a macro moves along the row to the nearest clear
+  # point, and is left out where none lies within the search
+  foreach column $spare_columns {
+    set x0 [expr {[$core xMin] + round($column * $dbu)}]
+    set step [expr {round(1.08 * $dbu)}]
+    set found {}
+    for {set tries 0} {$tries <= $spare_search} {incr tries} {
+      foreach x [list [expr {$x0 - $tries * $step}] [expr {$x0 + $tries * $step}]] {
+        if {$found eq "" && $x > [$core xMin] && $x < [$core xMax] && [spare_clear $x $y]} {
+          set found $x
+        }
+      }
+    }
+    if {$found ne ""} {
+      lappend spare_groups [list $found $y]
+    } else {
+      lappend spare_skipped [list $x0 $y]
+    }
+  }
+}
+set spare_report [open $reports/spare_cells.rpt w]
+puts $spare_report "group  x um     y um     cells"
+set group 0
+foreach place $spare_groups {
+  lassign $place x y
+  set name [format spare_g%02d $group]
+  set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${name}_tielo]
+  set tie_net [odb::dbNet_create $block ${name}_tie]
+  [$tie findITerm L] connect $tie_net
+  set cells [list $tie]
+  foreach {kind master} $spare_cells {
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$kind]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    lappend cells $inst
+  }
+  # a row of cells centred on the group's point, legalized below
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set left [expr {$x - $width / 2}]
+  foreach inst $cells {
+    $inst setLocation $left $y
+    $inst setPlacementStatus PLACED
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+    incr left [[$inst getMaster] getWidth]
+  }
+  puts $spare_report [format "%-6s %7.2f  %7.2f  %s" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [join [lmap inst $cells {[$inst getMaster] getName}] " "]]
+  incr group
+}
+foreach place $spare_skipped {
+  puts $spare_report [format "none   %7.2f  %7.2f  on a macro, no clear point within the search" \
+    [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]
+}
+close $spare_report
+
 # scan chains
 # Each flop's domain is the clock port that its clock pin traces back to,
 # through buffers, inverters and clock gates.
@@ -57,7 +152,7 @@ foreach domain [dict keys $scan_domains] {
   dict set flops $domain {}
 }
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain [clock_port [[$inst findITerm CLK] getNet]]

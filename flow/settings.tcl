@@ -64,6 +64,19 @@ set place_density 0.62
 set place_seed 1
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL}
 set scan_max_length 500
+# spare cells: a group on every point of the grid, moved off the macros
+set spare_pitch_y 25.0
+set spare_columns {11.0 33.0 55.0}
+set spare_keepout 3.0
+set spare_search 10
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_cells {
+  inv1 INVx1_ASAP7_75t_R  inv2 INVx2_ASAP7_75t_R  buf2 BUFx2_ASAP7_75t_R
+  buf4 BUFx4_ASAP7_75t_R  nand2 NAND2x1_ASAP7_75t_R  nor2 NOR2x1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R  oai21 OAI21x1_ASAP7_75t_R  aoi22 AOI22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R  xor2 XOR2x1_ASAP7_75t_R  mux2 AO22x1_ASAP7_75t_R
+  sdff SDFHx1_ASAP7_75t_R
+}
 set scan_domains {cfg_clk 1 clk 15}
 set scan_enable_fanout 24
 set signal_layers M2-M7

@@ -68,11 +68,14 @@ proc centre {box} {
 
 # macro clock units
 # The SRAM clock pins leave the tree before it is built and are hung on an
-# earlier tap afterwards, so that the SRAM inputs get their hold time from
-# the clock and not from chains of hold buffers. Where a clock gate feeds
-# the macros and no more than a few flops, the gate moves with them.
-set gate_flop_limit 8
+# early tap afterwards, so that the SRAM inputs get their hold time from
+# the clock and not from chains of hold buffers. Each memory's clock gate
+# becomes a gate of the macros alone: where it also clocks flops, a copy
+# with the same enable takes the macros and the flops stay with the first
+# gate on the tree. The macros' gate is made strong enough to drive the
+# bank column itself.
 set units {}
+set gate_pins {}
 foreach cell [get_cells -filter "is_memory == 1 || is_macro == 1" *] {
   set inst [$block findInst [get_full_name $cell]]
   foreach pin [get_pins -of_objects $cell -filter "is_clock == 1 && direction == input"] {
@@ -87,24 +90,53 @@ foreach cell [get_cells -filter "is_memory == 1 || is_macro == 1" *] {
       set gate [driver_cell [[clock_input $gate] getNet]]
     }
     if {$gate ne "" && [get_property [get_cells [$gate getName]] is_clock_gate]} {
-      set flops 0
-      foreach load [[output_net $gate] getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          incr flops
-        }
-      }
-      if {$flops <= $gate_flop_limit} {
-        dict set units [$gate getName] [list gate [[[clock_input $gate] getNet] getName] $clock]
-        continue
-      }
+      dict lappend gate_pins [$gate getName] $iterm
+      dict set gate_clock [$gate getName] $clock
+      continue
     }
     dict set units [$inst getName] [list pins [$net getName] $clock]
   }
 }
+set macro_gate_master [[ord::get_db] findMaster $macro_gate_cell]
+dict for {name iterms} $gate_pins {
+  set gate [$block findInst $name]
+  set root [[[$gate findITerm CLK] getNet] getName]
+  set others 0
+  foreach load [[output_net $gate] getITerms] {
+    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+      incr others
+    }
+  }
+  if {$others} {
+    set copy [odb::dbInst_create $block $macro_gate_master ${name}_macros]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && $iterm ne [clock_input $gate]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set box [$gate getBBox]
+    $copy setLocation [$box xMin] [$box yMin]
+    $copy setPlacementStatus PLACED
+    set gclk [odb::dbNet_create $block ${name}_macros_clock]
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $gclk
+      }
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $gclk
+    }
+    set gate $copy
+  } else {
+    $gate swapMaster $macro_gate_master
+  }
+  dict set units [$gate getName] [list gate $root [dict get $gate_clock $name]]
+}
 dict for {name unit} $units {
   set inst [$block findInst $name]
   if {[lindex $unit 0] eq "gate"} {
-    [clock_input $inst] disconnect
+    [$inst findITerm CLK] disconnect
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -136,6 +168,14 @@ proc taps {root corner} {
     if {!$inverted && $driver ne "NULL"} {
       set time [arrival [sta_pin $driver] $corner]
       lappend found [list $net $time {*}[centre [[$driver getInst] getBBox]]]
+    } elseif {$driver eq "NULL" && [llength [$net getBTerms]]} {
+      # the clock port's own net, timed at its first load
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [repeats [$load getInst]]} {
+          lappend found [list $net [arrival [sta_pin $load] $corner] {*}[centre [[$load getInst] getBBox]]]
+          break
+        }
+      }
     }
     foreach load [$net getITerms] {
       set inst [$load getInst]
@@ -170,14 +210,11 @@ proc best_tap {root corner target x y} {
 # The SRAMs need 50 ps of hold at every corner, and their clock lead
 # shrinks with the tree's delay, so it is set at the fast corner. Each
 # macro gets a buffer of its own beside its clock pins, so that the tap sees
-# one small load and the pins a sharp edge. A moved gate reaches those
-# buffers and its flops through one strong buffer, since the gate cell alone
-# is too weak for a bank column's wire. The first pass guesses the delay
-# from tap to pin, and the second uses what the first measured.
-set macro_lead 50.0
+# one small load and the pins a sharp edge. The macros' gate stands beside
+# the root buffer of its clock, where the earliest taps are, and drives the
+# bank column itself. The first pass guesses the delay from tap to pin, and
+# the second uses what the first measured.
 set lead_corner fast
-set macro_buffer BUFx12f_ASAP7_75t_L
-set gate_buffer BUFx16f_ASAP7_75t_L
 set first_guess 40.0
 set means {}
 foreach clock [all_clocks] {
@@ -190,7 +227,18 @@ dict for {name unit} $units {
   set inst [$block findInst $name]
   set root [$block findNet $root_name]
   if {$kind eq "gate"} {
-    set input [clock_input $inst]
+    set input [$inst findITerm CLK]
+    set root_buffer ""
+    foreach load [$root getITerms] {
+      if {[$load isInputSignal] && [repeats [$load getInst]]} {
+        set root_buffer [$load getInst]
+      }
+    }
+    if {$root_buffer eq ""} {
+      error "no root buffer on $root_name for [$inst getName]"
+    }
+    set box [$root_buffer getBBox]
+    $inst setLocation [expr {[$box xMax] + round($macro_gate_offset * $dbu)}] [$box yMin]
     set place [centre [$inst getBBox]]
   } else {
     set inputs [lmap iterm [$inst getITerms] {
@@ -223,10 +271,48 @@ dict for {name unit} $units {
       set input [clock_input [$block findInst [get_full_name $buffer]]]
     }
   }
-  if {$kind eq "gate"} {
-    set location [lmap value $place { expr {$value / double($dbu)} }]
-    insert_buffer -buffer_cell $gate_buffer -net [[output_net $inst] getName] \
+  if {$kind eq "gate" && $macro_gate_drive ne ""} {
+    # the driver stands at the middle of the macro buffers it drives
+    set xs {}
+    set ys {}
+    foreach load [[output_net $inst] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [centre [[$load getInst] getBBox]] x y
+        lappend xs [expr {$x / double($dbu)}]
+        lappend ys [expr {$y / double($dbu)}]
+      }
+    }
+    set location [list [mean $xs] [mean $ys]]
+    insert_buffer -buffer_cell $macro_gate_drive -net [[output_net $inst] getName] \
       -location $location -buffer_name gate_drive_$index -net_name gate_drive_$index
+    # repeaters on the way from the gate to its driver, the farthest first,
+    # so that no wire of the branch is longer than the repeater distance
+    lassign [lmap value $place { expr {$value / double($dbu)} }] gate_x gate_y
+    lassign $location drive_x drive_y
+    set length [expr {abs($drive_x - $gate_x) + abs($drive_y - $gate_y)}]
+    set count [expr {int(ceil($length / $macro_repeat_distance)) - 1}]
+    for {set step $count} {$step >= 1} {incr step -1} {
+      set share [expr {double($step) / ($count + 1)}]
+      insert_buffer -buffer_cell $macro_gate_drive -net [[output_net $inst] getName] \
+        -location [list [expr {$gate_x + $share * ($drive_x - $gate_x)}] [expr {$gate_y + $share * ($drive_y - $gate_y)}]] \
+        -buffer_name gate_repeat_${index}_$step -net_name gate_repeat_${index}_$step
+    }
+  }
+  # the branch's nets are clock nets, for the wire estimates and the
+  # router's clock layers
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue cell]
+    set net [output_net $cell]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $net setSigType CLOCK
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] && [repeats [$load getInst]]} {
+        lappend queue [$load getInst]
+      }
+    }
   }
   lappend hung [list $input [lindex $pins 0] $root $clock $place]
 }
@@ -244,6 +330,54 @@ foreach unit $hung {
   }
 }
 estimate_parasitics -placement
+
+# register tree delay
+# Where the earliest tap, the clock port itself, still leaves the macros
+# short of their lead, the register tree starts later: buffers go between
+# the port and the tree's root buffer, which the macros' gates do not pass.
+proc macro_lead_now {clock corner} {
+  set average [mean [dict values [register_arrivals $clock $corner]]]
+  set leads {}
+  foreach cell [get_cells -filter "is_memory == 1 || is_macro == 1" *] {
+    foreach pin [get_pins -of_objects $cell -filter "is_clock == 1 && direction == input"] {
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] && [get_name [lindex $clocks 0]] eq $clock} {
+        lappend leads [expr {$average - [arrival $pin $corner]}]
+      }
+    }
+  }
+  if {![llength $leads]} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$leads]
+}
+set delay_stages 0
+foreach clock [dict keys $means] {
+  set port_net [[$block findBTerm $clock] getNet]
+  for {set stage 0} {$stage < $register_delay_limit} {incr stage} {
+    set lead [macro_lead_now $clock $lead_corner]
+    if {$lead eq "" || $lead >= $macro_lead - $register_delay_tolerance} {
+      break
+    }
+    set root_pins {}
+    foreach load [$port_net getITerms] {
+      if {[$load isInputSignal] && [repeats [$load getInst]]} {
+        lappend root_pins $load
+      }
+    }
+    if {![llength $root_pins]} {
+      break
+    }
+    set location [lmap value [centre [[[lindex $root_pins 0] getInst] getBBox]] { expr {$value / double($dbu)} }]
+    set buffer [insert_buffer -buffer_cell $register_delay_buffer -load_pins [lmap iterm $root_pins { sta_pin $iterm }] \
+      -location $location -buffer_name ${clock}_register_delay_$stage -net_name ${clock}_register_delay_$stage]
+    [output_net [$block findInst [get_full_name $buffer]]] setSigType CLOCK
+    detailed_placement
+    estimate_parasitics -placement
+    incr delay_stages
+  }
+}
+puts "register tree delay: $delay_stages buffers"
 stage_summary $summary hung
 
 # configuration clock latency

@@ -79,6 +79,20 @@ set spare_cells {
 }
 set scan_domains {cfg_clk 1 clk 15}
 set scan_enable_fanout 24
+# memory clocks: the lead over the mean register arrival at FF, the cell of
+# each memory's own clock gate, an optional driver behind it, and the
+# buffer beside each macro's clock pins
+set macro_lead 50.0
+set macro_gate_cell ICGx8DC_ASAP7_75t_L
+set macro_gate_drive BUFx16f_ASAP7_75t_L
+set macro_gate_offset 1.0
+set macro_repeat_distance 60.0
+set macro_buffer BUFx12f_ASAP7_75t_L
+# buffers that may go ahead of the register tree's root, while the macros
+# fall short of their lead by more than the tolerance
+set register_delay_buffer BUFx16f_ASAP7_75t_L
+set register_delay_limit 4
+set register_delay_tolerance 3.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25

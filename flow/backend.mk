@@ -7,7 +7,7 @@ KLAYOUT_PYTHON ?= $(PYTHON)
 
 # clock tree and repair
 $(STAMPS)/cts: FORCE | $(RESULTS)/4_place.odb
-	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/place flow/cts.tcl $(BACKEND_COMMON) $(CONSTRAINTS)
+	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/place flow/cts.tcl flow/scan_stitch.tcl $(BACKEND_COMMON) $(CONSTRAINTS)
 
 $(RESULTS)/5_cts.odb: $(STAMPS)/cts | $(REPORTS) $(LOGS)
 	$(STAGE_ENV) FUNC_SDC=$(FUNC_SDC) $(PNR) $(PNR_FLAGS) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
@@ -406,6 +407,13 @@ if {[read_constraints $::env(FUNC_SDC)]} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 stage_summary $summary sdc
+
+# scan chains by clock branch
+lassign [stitch_by_branch $reports/scan_chains.rpt $reports/scan_crossings.rpt fast] latches removed dropped
+puts "scan chains stitched again: $latches lock-up latches, $removed buffers and $dropped nets of the old chains removed"
+detailed_placement
+estimate_parasitics -placement
+stage_summary $summary scan
 
 # repair
 repair_design

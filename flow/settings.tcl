@@ -79,6 +79,7 @@ set spare_cells {
 }
 set scan_domains {cfg_clk 1 clk 15}
 set scan_enable_fanout 24
+set scan_lockup_master DLLx1_ASAP7_75t_R
 # memory clocks: the lead over the mean register arrival at FF, the cell of
 # each memory's own clock gate, an optional driver behind it, and the
 # buffer beside each macro's clock pins

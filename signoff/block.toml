@@ -114,3 +114,8 @@ max = 65.988
 figure = "core_height_um"
 min = 347.22
 max = 347.22
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lock-up latches, transparent while the launching clock is low, join the scan chains where a chain changes clock branch. They lie only on scan paths; in func the scan enable is held low and their output reaches no register's data."

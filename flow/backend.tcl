@@ -6,6 +6,11 @@ source [file join [file dirname [info script]] common.tcl]
 # 12 ps.
 set hold_margin 12
 
+# Setup repair aims for this slack in ps, and hold repair keeps this much
+# setup slack on the paths it pads.
+set setup_margin 20
+set hold_setup_guard 50
+
 # The corners are named slow (SS) and fast (FF). Setup is repaired at SS
 # and hold at both, in one session. The dated files are the platform's own
 # set and leave out its newer and fake copies.
@@ -178,11 +183,19 @@ proc router_violations {report} {
 # SLVT is offered only to the setup repair that LVT and RVT leave, and then
 # only for the cells of failing paths.
 proc repair_setup {} {
-  global place_dont_use
-  repair_timing -setup
+  global place_dont_use setup_margin
+  repair_timing -setup -setup_margin $setup_margin
   if {[sta::worst_slack_cmd max] < 0} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set_dont_use [lsearch -all -inline -not $place_dont_use *_SL]
-    repair_timing -setup -few_cells
+    repair_timing -setup -setup_margin $setup_margin -few_cells
   }
+}
+
+# Hold repair keeps this much setup slack on the paths it pads, so that it
+# puts no buffer on a path near its setup limit; the clock or sizing must
+# meet hold there.
+proc repair_hold {} {
+  global hold_margin hold_setup_guard
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 }

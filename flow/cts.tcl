@@ -418,7 +418,7 @@ stage_summary $summary scan
 # repair
 repair_design
 repair_setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -37,7 +37,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   repair_design
   repair_setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/6_eco.drc.rpt -or_seed 1

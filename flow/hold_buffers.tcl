@@ -3,7 +3,7 @@ set results $::env(RESULTS_DIR)
 set final $::env(FINAL)
 set report $::env(REPORT)
 
-read_corners {typical fast}
+read_corners {slow typical fast}
 read_db $results/$final.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -11,7 +11,7 @@ if {[read_constraints $::env(FUNC_SDC)]} {
   error "constraints match nothing"
 }
 set_propagated_clock [all_clocks]
-foreach corner {typical fast} {
+foreach corner {slow typical fast} {
   read_spef -corner $corner $results/$final.spef
 }
 
@@ -59,6 +59,9 @@ proc endpoint_class {inst ports} {
 set_power_activity -input -activity 0.1
 set classes {}
 set names {}
+# hold buffers on paths with less setup slack than this, in ps, are listed
+set near_setup 50.0
+set near {}
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} {
     continue
@@ -68,6 +71,16 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
   dict lappend classes $class [list [$inst getName] [$master getName] $area]
   lappend names [$inst getName]
+  # the setup slack at SS of the worst path through the buffer
+  set input [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "direction == input"]
+  set paths [find_timing_paths -path_delay max -through $input -scenes slow]
+  if {[llength $paths]} {
+    set slack [expr {[get_property [lindex $paths 0] slack] * 1e12}]
+    if {$slack < $near_setup} {
+      lappend near [list [$inst getName] $class $slack [get_full_name [get_property [lindex $paths 0] startpoint]] \
+        [get_full_name [get_property [lindex $paths 0] endpoint]]]
+    }
+  }
 }
 
 # per-instance power
@@ -105,5 +118,11 @@ foreach class {"transmit frame bank inputs" "receive frame bank inputs" "accumul
   set total_power [expr {$total_power + $watts}]
 }
 puts $out [format "%-30s %7d %9.2f %9.2f" total $total_count $total_area [expr {$total_power * 1e6}]]
+puts $out ""
+puts $out [format "hold buffers on paths with under %.0f ps of setup slack at SS: %d" $near_setup [llength $near]]
+foreach entry [lsort -real -index 2 $near] {
+  lassign $entry name class slack from to
+  puts $out [format "  %-20s %-26s setup %6.1f ps  %s -> %s" $name $class $slack $from $to]
+}
 close $out
 puts [read [open $report]]

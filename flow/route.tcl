@@ -29,7 +29,7 @@ stage_summary $summary global
 global_route -start_incremental
 repair_design
 repair_setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -100,6 +100,52 @@ for {set pass 1} {$pass <= 20} {incr pass} {
     break
   }
 }
+
+# second pass
+# Every low-Vt cell outside the clock tree that is still low-Vt, the first
+# candidates that went back included, is swapped alone, those with the most
+# slack first, and kept only where the design's worst setup and hold slacks
+# still meet their guards.
+set retry {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> stem]} {
+    continue
+  }
+  set twin [$db findMaster ${stem}R]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  set slack 1e9
+  set skip 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {![llength $pin] || [llength [get_property $pin clocks]]} {
+      set skip 1
+      break
+    }
+    set skip 0
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  if {!$skip && $slack >= $setup_guard} {
+    lappend retry [list $inst $master $twin $slack]
+  }
+}
+set second 0
+foreach entry [lsort -real -decreasing -index 3 $retry] {
+  lassign $entry inst low regular
+  $inst swapMaster $regular
+  if {[sta::worst_slack_cmd max] < $setup_guard || [sta::worst_slack_cmd min] < $hold_guard} {
+    $inst swapMaster $low
+  } else {
+    dict set swapped [string map {\\ {}} [$inst getName]] [list $inst $low]
+    incr second
+  }
+}
+
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 if {$setup < $setup_guard || $hold < $hold_guard} {
@@ -108,7 +154,8 @@ if {$setup < $setup_guard || $hold < $hold_guard} {
 
 stage_summary $summary recovered
 set out [open $summary a]
-puts $out [format "swaps   candidates %d  kept %d  reverted %d" [llength $candidates] [dict size $swapped] $reverted]
+puts $out [format "swaps   candidates %d  kept %d  reverted %d  second pass tried %d kept %d" [llength $candidates] \
+  [dict size $swapped] $reverted [llength $retry] $second]
 close $out
 puts [read [open $summary]]
 

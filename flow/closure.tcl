@@ -75,10 +75,10 @@ set endpoint_classes {
     {^fft\.(agu\.|tag_|rd_|twiddle_index|busy|done)} {^est_valid} {^est_data\[\d+\]\$}
   }
   "clock gate enables" {
-    {_gate\.gate$}
+    {_gate\.gate$} {_gate\.gate_macros$}
   }
-  "scan ports" {
-    {^scan_out\[}
+  "scan ports and lock-up latches" {
+    {^scan_out\[} {^scan_lockup_\d+$}
   }
 }
 

@@ -22,8 +22,9 @@ file delete $summary
 stage_summary $summary frozen
 
 # The swaps keep this much setup slack at SS for the sign-off extraction,
-# which reads a few picoseconds off the flow's.
-set setup_guard 15e-12
+# which read the recovered layout of run eco-4 5.1 ps below the flow's
+# guard of 15 ps, under the 10 ps that the SoC is left.
+set setup_guard 20e-12
 set hold_guard [expr {$hold_margin * 1e-12}]
 set first_threshold 40
 

@@ -5,7 +5,7 @@ HANDOFF_FILES := $(foreach file,.gds .lef _ss.lib _ff.lib .v .spef .sdc,$(DESIGN
 HANDOFF_COMMITTED := $(foreach file,.lef _ss.lib _ff.lib .sdc,$(DESIGN)$(file)) vt_mix.rpt manifest.txt
 
 # run of the ECO database, as the run table names it
-HANDOFF_RUN := eco-4
+HANDOFF_RUN := eco-5
 
 # The inputs are the files that the stages' stamps hash, from synthesis to
 # the views, so that the commit moves exactly when the database would be

@@ -7,9 +7,11 @@ and drives its own echo canceller's window logic. Both take the SoC's clocks, re
 register bus and test controls. What the ports and registers do is specified in Interface. This
 document gives what the SoC's floorplan, clock trees, timing, test and power grid need.
 
-The views are handed off from the leakage-recovery database (run eco-2). It keeps the logic,
-placement, clock tree, pins and outline of the frozen database (run full-5) and differs from it
-only in the threshold voltage of 5,377 cells. Every figure below names the run that gave it.
+The views of release 1.1 are handed off from the leakage-recovery database (run eco-5). It keeps
+the logic, placement, clock tree, pins and outline of the frozen database (run full-8) and
+differs from it only in the threshold voltage of 11,098 cells. Release 1.1 is a respin of
+the base layers of release 1.0 with the same RTL, outline and pins. Every figure below names the
+run that gave it.
 
 Abstract
 --------
@@ -19,7 +21,7 @@ Abstract
    :widths: 30 70
 
    * - Item
-     - Value (LEF of eco-2, identical to that of full-5)
+     - Value (LEF of eco-5, identical to that of full-8 and of release 1.0)
    * - Die
      - 70.308 x 351.540 um (24,716 um2), 5:1 and tall in y
    * - Core
@@ -33,7 +35,7 @@ Abstract
    * - Power pins
      - VDD and VSS, six straps each on M9
 
-Use the LEF size for the area of the block. The Liberty views state an area of 12,426 um2,
+Use the LEF size for the area of the block. The Liberty views state an area of 12,334 um2,
 which is not the outline's.
 
 Orientation
@@ -218,12 +220,21 @@ setup and 38 ps for hold. The Liberty views hold no path between the two clocks,
 SoC with them cannot detect a violation. The skew at the pins must be reported and checked as
 a figure of its own.
 
-Inside the block the cfg_clk tree is matched to the clk tree at the register file. There cfg_clk
-arrives 6.4 ps after clk at SS and 5.6 ps after it at FF (full-5, flow clock report). The ECO
-left the clock tree unchanged, so eco-2 has the same figures.
+Inside the block the cfg_clk tree is matched to the clk tree by a chain of buffers at its root.
+The mean cfg_clk arrival is 1.9 ps after the mean clk arrival at SS and 4.3 ps after it at FF
+(full-8, clock tree report). The ECO left the clock tree unchanged, so eco-5 has the same
+figures.
+
+The clock pin of clk drives the register tree's root, through two BUFx16f that delay every
+register by about 23 ps at FF, and the three memory clock gates (ICGx8DC) that stand beside it
+and clock only the macros. Each gate drives a BUFx16f at the middle of its bank column through
+one repeater, and each macro has a BUFx12f beside its clock pins. The macros'
+clock pins so lead the mean register arrival by 53 to 59 ps at FF, which gives the memories'
+inputs the 50 ps of hold that they need. The SoC's clock driver sees the pin capacitance of the
+root path and of the three gates.
 
 The insertion delays below run from the clock pin to the registers' clock pins, for the rising
-edge, midway between early and late arrival (full-5, clock tree report in func mode with the
+edge, midway between early and late arrival (full-8, ``make clock-tree`` in func mode with the
 routed parasitics). The ECO database gives the same figures within 0.1 ps.
 
 .. list-table::
@@ -239,40 +250,41 @@ routed parasitics). The ECO database gives the same figures within 0.1 ps.
      - Macro clock pins
    * - clk
      - SS
-     - 134.7 ps
-     - 198.5 ps
-     - 210.1 ps
-     - 193.0 to 209.4 ps
-     - 173.7 to 192.1 ps
+     - 257.4 ps
+     - 264.0 ps
+     - 276.1 ps
+     - 257.4 to 276.1 ps
+     - 166.8 to 178.0 ps
    * - clk
      - FF
-     - 82.2 ps
-     - 123.9 ps
-     - 133.2 ps
-     - 117.3 to 130.9 ps
-     - 104.6 to 118.1 ps
+     - 145.9 ps
+     - 156.8 ps
+     - 163.5 ps
+     - 146.7 to 163.0 ps
+     - 97.8 to 103.6 ps
    * - cfg_clk
      - SS
-     - 203.8 ps
-     - 206.3 ps
-     - 216.8 ps
-     - 204.6 to 215.8 ps
+     - 264.6 ps
+     - 265.9 ps
+     - 269.9 ps
+     - 264.7 to 269.0 ps
      -
    * - cfg_clk
      - FF
-     - 124.0 ps
-     - 126.6 ps
-     - 133.3 ps
-     - 125.4 to 132.4 ps
+     - 158.8 ps
+     - 161.1 ps
+     - 165.2 ps
+     - 160.1 to 165.0 ps
      -
 
-The low end of clk is set by the 8 read-half registers behind the two frame memory gates. Every
-other clk register lies within 190.8 to 210.1 ps at SS and 117.1 to 133.2 ps at FF. Sign-off's
-own extraction reads about 1 ps later on clk and 5.5 ps later on cfg_clk, with means of 199.5 and
-211.7 ps at SS and 125.2 and 131.5 ps at FF (full-5 and eco-2). The Liberty views carry the insertion as
-minimum and maximum clock tree path arcs, which include the 5% derates and depend on the input
-transition. At a transition of 20 ps they span 125.3 to 212.2 ps for clk and 200.1 to 220.3 ps
-for cfg_clk at SS, and 78.9 to 136.1 ps for clk and 124.4 to 137.4 ps for cfg_clk at FF.
+The registers count the ten scan lock-up latches. Sign-off's own extraction reads the means at
+264.3 ps for clk and 272.3 ps for cfg_clk at SS, and 157.5 and 166.5 ps at FF (full-8). The
+Liberty views carry the insertion as minimum and maximum clock tree path arcs, which include
+the 5% derates and depend on the input transition. At a transition of 20 ps they span 127.6 to
+241.8 ps for clk and 260.5 to 273.8 ps for cfg_clk at SS, and 80.0 to 150.3 ps for clk and
+159.0 to 170.0 ps for cfg_clk at FF (eco-5 views). The insertion grew by about 66 ps at SS and
+33 ps at FF from release 1.0, because of the register tree's delay stages and the cfg_clk chain
+that follows them.
 
 Port budgets count from the mean clock arrival at the port registers. The SoC's tree should
 therefore reach each clock pin earlier than the SoC's own registers on the block's interfaces,
@@ -398,17 +410,18 @@ The SoC must provide the following on each interface:
   bus and timestamp use clk.
 
 Larger loads are covered by the views' tables, which reach 92 fF, but sign-off assumed the loads
-above. At sign-off of eco-2 the worst output keeps 56.2 ps of setup slack at SS (est_data[28],
-145.6 ps in full-5) and 72.3 ps of hold slack at FF (rx_tready), so the result bus has little
-room beyond its 355 ps.
+above. At sign-off of eco-5 the worst output keeps 51.4 ps of setup slack at SS (est_data[26];
+in full-8 every output keeps at least 120.5 ps) and 73.2 ps of hold slack at FF (rx_tready), so
+the result bus has little room beyond its 355 ps.
 
 Scan
 ----
 
 Every flip-flop but the two asynchronously cleared stages of each reset synchronizer is a muxed
-scan flip-flop, 7,209 in all. They form 16 chains, each on one clock and each between its own
-pair of pins on the west edge (flow/place.tcl, build/valongo_ede/reports/scan_chains.rpt, run
-full-5, unchanged in eco-2).
+scan flip-flop, 7,209 in all, besides the 39 spare scan flip-flops, which are on no chain (see
+Spare cells). They form 16 chains, each on one clock and each between its own pair of pins on
+the west edge (flow/scan_stitch.tcl, build/valongo_ede/reports/scan_chains.rpt, run full-8,
+unchanged in eco-5).
 
 .. list-table::
    :header-rows: 1
@@ -421,21 +434,82 @@ full-5, unchanged in eco-2).
    * - 0
      - cfg_clk
      - 252
-     - The register file and the AXI4-Lite slave, beside the configuration pins
-   * - 1 to 14
+     - The register file and the AXI4-Lite slave
+   * - 1 to 15
      - clk
-     - 464 each
-     - Slices of the clk flip-flops by height, chain 1 the southernmost and each later chain
-       further north
-   * - 15
-     - clk
-     - 461
-     - The northernmost slice, up to the north edge
+     - 463 or 464
+     - The clk flip-flops by clock branch, from the engine (chains 1 to 5) through the frames'
+       read registers, the transports, control and capture, the cross-spectrum lanes,
+       normalize and the accumulator's read registers to peak and fine (chain 15)
 
-Chain k runs from scan_in[k] to scan_out[k]. The clk flip-flops are cut into 15 slices of
-equal count by their height, and each slice is read in 5 um strips west to east and back, so
-that every chain starts and ends on the west edge. The order of the flip-flops in each chain is
-given by the netlist. No separate chain description is handed off.
+Chain k runs from scan_in[k] to scan_out[k]. The chains are stitched after the clock tree, so
+that each link joins two flip-flops of one clock branch, the branch being the clock gate or the
+ungated tree that a flip-flop hangs on. A clock's flip-flops run branch by branch, the branches
+ordered from south to north by their centre. Within a branch they follow the tree's leaf
+clusters, the latest cluster at FF first, so that a link between two clusters never launches
+from the earlier one, and within a cluster the shortest walk from its latest flip-flop. The
+sequence is then cut into chains of equal length, 15 for clk and one for cfg_clk. The order of
+the flip-flops in each chain is given by the netlist; no separate chain description is handed
+off.
+
+A link that changes branch gets a lock-up latch (DLLx1, named scan_lockup_N), transparent while
+the launching flip-flop's clock is low, on the launching flip-flop's leaf clock. The latch holds
+the shifted bit for half a period, so the link's hold does not depend on the skew between the
+branches. The latch adds no cycle to the chain. There are ten such links
+(build/valongo_ede/reports/scan_crossings.rpt, full-8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Chain
+     - Position
+     - From (branch)
+     - To (branch)
+   * - 5
+     - 168
+     - fft.rotate[2].cmul.y[26] (fft_gate)
+     - frame[1].store.rd_sample[96] (frame[1] read gate)
+   * - 5
+     - 296
+     - frame[1].store.rd_sample[7] (frame[1] read gate)
+     - frame[0].store.read_half[0] (frame[0] memory gate)
+   * - 5
+     - 300
+     - frame[0].store.read_half[3] (frame[0] memory gate)
+     - frame[1].store.read_half[3] (frame[1] memory gate)
+   * - 5
+     - 304
+     - frame[1].store.read_half[1] (frame[1] memory gate)
+     - frame[0].store.rd_sample[25] (frame[0] read gate)
+   * - 5
+     - 432
+     - frame[0].store.rd_sample[79] (frame[0] read gate)
+     - tx_stream.data_stage[50] (ungated clk)
+   * - 7
+     - 324
+     - sequencer.fft_start (ungated clk)
+     - cross_spectrum.accum_wdata[145] (xspec_gate)
+   * - 10
+     - 457
+     - cross_spectrum.stage_valid[2] (xspec_gate)
+     - normalizer.scaled[7][14] (normalize_gate)
+   * - 12
+     - 343
+     - normalizer.stage_word[4][3] (normalize_gate)
+     - accumulator.rdata[119] (accumulator read gate)
+   * - 13
+     - 135
+     - accumulator.rdata[153] (accumulator read gate)
+     - peak_search.lanes[0].u_magnitude.magnitude[29] (peak_gate)
+   * - 14
+     - 377
+     - peak_search.sample[0][15] (peak_gate)
+     - fine_estimate.sample[28] (fine_gate)
+
+Position counts the flip-flops of the chain before the capturing one. The four read_half
+registers of each frame hang on their memory's clock gate, which keeps them on the register
+tree, so they form a branch of their own.
 
 scan_en is active high and is 0 in functional mode. It selects the scan input of every
 flip-flop and is the test enable of every clock gate, through a buffer tree of its own. In
@@ -444,8 +518,239 @@ period outside the block, as the table under Port timing gives. The cleared sync
 are left off the chains, so each domain's reset follows its reset pin in test as it does in
 functional mode.
 
-A pattern shifted through each of the 16 chains of the full-5 netlist in the simulator, at the
-5 ns shift period, came out intact after the length of its chain.
+A pattern shifted through each of the 16 chains of the full-8 netlist in the simulator, at the
+5 ns shift period, came out intact after the length of its chain (``make check-scan``). In
+release 1.0 the chains were stitched by height across the branches, and hold repair put 1,650
+buffers on their links. In release 1.1 it put 5 there (runs, Hold buffers).
+
+Spare cells
+-----------
+
+Spare cells for later metal-only changes stand in 39 groups over the core, placed after global
+placement (flow/place.tcl, build/valongo_ede/reports/spare_cells.rpt). The groups sit on a grid
+of three columns and rows 25 um apart along the strip, moved along their row to clear the
+macros by 3 um; three points on the accumulator were left out, so the accumulator has groups on
+its west side only, and the bank columns have groups on their inner side, the die edge being on
+the other. Each group holds 14 RVT cells: INVx1, INVx2, BUFx2, BUFx4, NAND2x1, NOR2x1, AOI21x1,
+OAI21x1, AOI22x1, OAI22x1, XOR2x1, AO22x1 (with the group's inverter, the 2:1 multiplexer that
+the library lacks), an SDFHx1 scan flip-flop and the TIELOx1 that ties every input of the
+group, the flip-flop's clock included. Outputs are open. The cells are named
+spare_gNN_KIND, with KIND one of inv1, inv2, buf2, buf4, nand2, nor2, aoi21, oai21, aoi22,
+oai22, xor2, mux2, sdff and tielo. All but the flip-flops are dont_touch, and leakage recovery
+leaves them as they are.
+
+The 546 spare cells (1.1% of the 50,518 placed cells) cover 65.96 um2 (0.9% of the cell area), which the placed
+cells, the cell area and the utilization include. The table gives each group's centre and the
+span of its cells' origins in the final layout (full-8, written by ``python3
+flow/spare_table.py build/valongo_ede/7_final.def``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Group
+     - Centre x, um
+     - Centre y, um
+     - Span x by y, um
+     - Cells
+   * - spare_g00
+     - 12.0
+     - 14.6
+     - 4.9 x 0.0
+     - 14
+   * - spare_g01
+     - 34.0
+     - 14.6
+     - 4.9 x 0.0
+     - 14
+   * - spare_g02
+     - 56.0
+     - 14.6
+     - 4.9 x 0.0
+     - 14
+   * - spare_g03
+     - 14.3
+     - 39.3
+     - 4.3 x 3.8
+     - 14
+   * - spare_g04
+     - 34.0
+     - 39.7
+     - 4.4 x 0.8
+     - 14
+   * - spare_g05
+     - 54.2
+     - 39.4
+     - 4.0 x 4.3
+     - 14
+   * - spare_g06
+     - 14.7
+     - 64.8
+     - 3.1 x 2.2
+     - 14
+   * - spare_g07
+     - 34.0
+     - 64.6
+     - 5.0 x 1.1
+     - 14
+   * - spare_g08
+     - 54.1
+     - 64.6
+     - 3.3 x 2.7
+     - 14
+   * - spare_g09
+     - 15.0
+     - 90.0
+     - 2.6 x 1.1
+     - 14
+   * - spare_g10
+     - 34.0
+     - 89.7
+     - 5.1 x 0.5
+     - 14
+   * - spare_g11
+     - 54.5
+     - 90.0
+     - 2.9 x 4.0
+     - 14
+   * - spare_g12
+     - 14.4
+     - 114.8
+     - 1.4 x 1.4
+     - 14
+   * - spare_g13
+     - 34.1
+     - 114.6
+     - 5.0 x 0.3
+     - 14
+   * - spare_g14
+     - 54.4
+     - 114.6
+     - 2.9 x 2.2
+     - 14
+   * - spare_g15
+     - 14.7
+     - 139.5
+     - 2.2 x 1.4
+     - 14
+   * - spare_g16
+     - 33.9
+     - 139.6
+     - 4.8 x 0.5
+     - 14
+   * - spare_g17
+     - 54.4
+     - 139.9
+     - 2.9 x 3.2
+     - 14
+   * - spare_g18
+     - 13.9
+     - 166.2
+     - 4.3 x 8.1
+     - 14
+   * - spare_g19
+     - 34.0
+     - 164.7
+     - 5.3 x 0.5
+     - 14
+   * - spare_g20
+     - 54.7
+     - 165.2
+     - 4.4 x 7.6
+     - 14
+   * - spare_g21
+     - 12.0
+     - 189.7
+     - 5.0 x 0.3
+     - 14
+   * - spare_g22
+     - 33.9
+     - 189.7
+     - 4.6 x 0.8
+     - 14
+   * - spare_g23
+     - 56.1
+     - 189.8
+     - 4.9 x 0.5
+     - 14
+   * - spare_g24
+     - 11.8
+     - 214.7
+     - 4.4 x 0.5
+     - 14
+   * - spare_g25
+     - 29.3
+     - 214.6
+     - 3.3 x 0.8
+     - 14
+   * - spare_g26
+     - 12.0
+     - 239.6
+     - 5.1 x 0.8
+     - 14
+   * - spare_g27
+     - 29.0
+     - 239.8
+     - 3.5 x 1.1
+     - 14
+   * - spare_g28
+     - 12.0
+     - 264.7
+     - 5.1 x 0.5
+     - 14
+   * - spare_g29
+     - 28.6
+     - 264.7
+     - 4.1 x 1.6
+     - 14
+   * - spare_g30
+     - 12.1
+     - 289.7
+     - 5.0 x 0.5
+     - 14
+   * - spare_g31
+     - 34.0
+     - 289.7
+     - 5.3 x 0.5
+     - 14
+   * - spare_g32
+     - 56.0
+     - 289.7
+     - 4.9 x 0.3
+     - 14
+   * - spare_g33
+     - 11.8
+     - 314.7
+     - 5.1 x 0.5
+     - 14
+   * - spare_g34
+     - 34.0
+     - 314.6
+     - 4.9 x 0.0
+     - 14
+   * - spare_g35
+     - 55.8
+     - 314.7
+     - 4.6 x 0.3
+     - 14
+   * - spare_g36
+     - 12.0
+     - 339.7
+     - 4.9 x 0.0
+     - 14
+   * - spare_g37
+     - 34.0
+     - 339.7
+     - 4.9 x 0.0
+     - 14
+   * - spare_g38
+     - 56.0
+     - 339.7
+     - 4.9 x 0.0
+     - 14
+
+Cells of each group: aoi21 (AOI21x1_ASAP7_75t_R), aoi22 (AOI22x1_ASAP7_75t_R), buf2 (BUFx2_ASAP7_75t_R), buf4 (BUFx4_ASAP7_75t_R), inv1 (INVx1_ASAP7_75t_R), inv2 (INVx2_ASAP7_75t_R), mux2 (AO22x1_ASAP7_75t_R), nand2 (NAND2x1_ASAP7_75t_R), nor2 (NOR2x1_ASAP7_75t_R), oai21 (OAI21x1_ASAP7_75t_R), oai22 (OAI22x1_ASAP7_75t_R), sdff (SDFHx1_ASAP7_75t_R), tielo (TIELOx1_ASAP7_75t_R), xor2 (XOR2x1_ASAP7_75t_R).
+
 
 Power
 -----
@@ -455,11 +760,11 @@ Power
    :widths: 48 26 26
 
    * - Figure at TT
-     - full-5
-     - eco-2
+     - full-8
+     - eco-5
    * - Power on the workload
-     - 30.98 mW
      - 30.96 mW
+     - 30.92 mW
    * - Of which macros (estimate)
      - 25.93 mW
      - 25.93 mW
@@ -467,35 +772,37 @@ Power
      - 1.10 mW
      - 1.10 mW
    * - Leakage of the standard cells
-     - 29.1 uW
-     - 21.9 uW
+     - 33.5 uW
+     - 18.1 uW
    * - Leakage with the macros
-     - 1.186 mW
-     - 1.179 mW
+     - 1.190 mW
+     - 1.176 mW
    * - Static IR drop, VDD
-     - 0.97% (6.79 mV)
-     - 0.97% (6.79 mV)
+     - 0.97% (6.78 mV)
+     - 0.97% (6.78 mV)
    * - Static IR drop, VSS
-     - 0.78% (5.44 mV)
-     - 0.78% (5.44 mV)
+     - 0.97% (6.78 mV)
+     - 0.97% (6.78 mV)
 
 Power, total leakage and IR drop come from sign-off. The standard cells' leakage is the sum of
 each cell's leakage without conditions, from the flow's threshold voltage reports (vt_mix.rpt
-for full-5, vt_mix_eco.rpt for eco-2). The hand-off's Vt-mix report also gives the timer's
-figure, 17.5 uW before and 13.4 uW after recovery, which weighs each leakage state by the
+for full-8, vt_mix_eco.rpt for eco-5). The hand-off's Vt-mix report also gives the timer's
+figure, 20.9 uW before and 11.5 uW after recovery, which weighs each leakage state by the
 probabilities of the cell's pins and reads low. The workload
 is the testbench's run of four captures with both streams valid in every cycle, 67.8 us long.
 Its activity comes from a simulation without cell delays, so glitch power is left out. The
 macro figure holds the macros' Liberty power plus the specification's fixed 1.5 mW for each
 frame bank and 4 mW for the accumulator. The largest drops lie at frame[0] bank 2 on VDD and
-frame[1] bank 3 on VSS. One instance draws about 44 mA from 0.7 V on the workload. The
-leakage-recovery ECO cut the standard cells' leakage by a quarter, and the macros' 1.160 mW of
-leakage, which it cannot change, dominates the block's.
+on VSS at the root of clk (clkbuf_0_clk, beside the west edge at 182.5 um), where the clock
+root buffer, the two register tree delay buffers and the three memory clock gates stand
+together; in release 1.0 the VSS drop was 0.78%. One instance draws about 44 mA from 0.7 V on
+the workload. The leakage-recovery ECO cut the standard cells' leakage by almost half, and the
+macros' 1.160 mW of leakage, which it cannot change, dominates the block's.
 
 The IR drop is the block's own, from ideal sources at the M9 points given under Abstract. It
 adds to the drop of the SoC's grid up to those points. The specification's limit of 3% per rail
 (21 mV) is shared between the two levels, which leaves the SoC's grid at most 2.03% (14.2 mV)
-on VDD and 2.22% (15.6 mV) on VSS at the M9 points of each instance, on this workload.
+on each rail at the M9 points of each instance, on this workload.
 
 Hold margin and limits of the views
 -----------------------------------
@@ -510,17 +817,22 @@ review, DR-16). The flow repairs hold to 12 ps, because sign-off's own extractio
    :widths: 40 30 30
 
    * - Sign-off hold slack, func
-     - full-5
-     - eco-2
+     - full-8
+     - eco-5
    * - FF
-     - +14.4 ps
-     - +13.5 ps
+     - +11.9 ps
+     - +11.9 ps
    * - TT
-     - +23.3 ps
-     - +23.3 ps
+     - +20.4 ps
+     - +20.4 ps
    * - SS
-     - +37.7 ps
-     - +36.8 ps
+     - +27.2 ps
+     - +27.3 ps
+
+The FF figure is a scan link inside one leaf of the engine's gated tree
+(fft.twiddle[2].rom.w_re[4] to fft.rotate[2].cmul.im_im_low[5]). Release 1.0 kept 14.4 ps; the
+hold repair of release 1.1 stops at the same 12 ps in the flow, and sign-off reads the new
+layout's worst link 0.2 ps below it.
 
 The views and the sign-off figures do not model the following:
 
@@ -542,7 +854,7 @@ The views and the sign-off figures do not model the following:
 Hand-off files
 --------------
 
-The hand-off set is built by ``make handoff`` from the ECO database of run eco-2. The text
+The hand-off set is built by ``make handoff`` from the ECO database of run eco-5. The text
 views are committed under handoff/. Its manifest (manifest.txt) names the database, the run and
 the commit of the inputs, and gives the size and SHA-256 checksum of every file, including the
 files that are not committed.
@@ -583,4 +895,4 @@ files that are not committed.
      - yes
 
 The netlist, SPEF and SDC serve to time the block flat within the SoC. The checksums hold for the
-eco-2 database only, so a rebuild that changes it calls for a new set.
+eco-5 database only, so a rebuild that changes it calls for a new set.

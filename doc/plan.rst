@@ -302,19 +302,24 @@ within sign-off's port skew.
 
 The clk pin is on the west edge near the middle of the height. The tree is a trunk along the
 strip with branches into each band. The macro clock pins are taken from an earlier point of
-the tree than the registers that drive them, so that the SRAM inputs get part of their 50 ps
-of hold from the clock. The read paths gain the same time and the macro input setup loses
-it. Each memory's clock gate hangs on the root buffer of clk, which is the earliest point,
-and the gate, its driver and the bank column still leave only 6 to 25 ps of lead, so hold
-repair adds buffers for the rest (runs, Hold buffers). Gated and ungated branches are tapped at the same trunk level, with the delay of the
-gate allowed for. cfg_clk drives a small tree over the register file, and its insertion
-delay is matched to that of clk at the same registers.
+the clock than the registers that drive them, so that the SRAM inputs get their 50 ps of hold
+from the clock. The read paths gain the same time and the macro input setup loses it. Each
+memory's clock gate clocks its macros alone (where it also clocks the frames' read_half
+registers, a copy with the same enable takes the macros) and stands beside the tree's root,
+hung on the clock port's own net, the earliest point there is. It drives a buffer at the middle
+of its bank column through repeaters, and each macro has a buffer beside its clock pins. Since
+that branch still needs about 100 ps at FF from the port to the pins, the register tree starts
+later: two buffers between the port and the tree's root, which the memory gates do not pass,
+give the macros 53 to 59 ps of lead at FF (record Respin of the base layers for release 1.1).
+Gated and ungated branches are tapped at the same trunk level, with the delay of the gate
+allowed for. cfg_clk drives a small tree over the register file, and its insertion delay is
+matched to that of clk by a chain of buffers at its root.
 
-The tree as built is measured on the frozen database of run full-5 by ``make clock-tree``
-(flow/clock_tree.tcl at commit 1e3f549), in func mode with the layout's extracted parasitics
+The tree as built is measured on the frozen database of run full-8 by ``make clock-tree``
+(flow/clock_tree.tcl), in func mode with the layout's extracted parasitics
 and one corner loaded at a time. An arrival is the rising edge at a clock pin, counted from the
 clock port and taken midway between the early and late arrival, and skew is the spread of the
-arrivals in a row. The ECO database of run eco-2 gives the same figures within 0.1 ps.
+arrivals in a row. The ECO database of run eco-5 gives the same figures within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -324,97 +329,98 @@ arrivals in a row. The ECO database of run eco-2 gives the same figures within 0
      - Pins
      - SS, ps (skew)
      - FF, ps (skew)
-   * - clk, all registers
-     - 6,959
-     - 134.7 to 210.1 (75.4)
-     - 82.2 to 133.2 (51.1)
+   * - clk, all registers (and the ten scan lock-up latches)
+     - 6,969
+     - 257.4 to 276.1 (18.7)
+     - 145.9 to 163.5 (17.7)
    * - clk, ungated registers
-     - 821
-     - 194.2 to 205.1 (10.9)
-     - 117.3 to 125.6 (8.4)
+     - 822
+     - 257.4 to 276.1 (18.7)
+     - 145.9 to 163.0 (17.1)
    * - clk, port registers
-     - 192
-     - 193.0 to 209.4 (16.4)
-     - 117.3 to 130.9 (13.6)
+     - 193
+     - 257.4 to 276.1 (18.7)
+     - 146.7 to 163.0 (16.2)
    * - clk, fft_gate
-     - 2,023
-     - 190.8 to 198.2 (7.4)
-     - 119.7 to 127.8 (8.1)
+     - 2,024
+     - 258.4 to 266.0 (7.5)
+     - 155.0 to 162.0 (7.1)
    * - clk, xspec_gate
-     - 1,525
-     - 193.2 to 201.9 (8.7)
-     - 118.0 to 125.7 (7.7)
+     - 1,526
+     - 259.0 to 269.8 (10.8)
+     - 152.3 to 162.0 (9.7)
    * - clk, normalize_gate
-     - 813
-     - 195.8 to 210.1 (14.2)
-     - 117.1 to 129.8 (12.7)
+     - 814
+     - 262.8 to 275.6 (12.7)
+     - 150.6 to 159.3 (8.6)
    * - clk, peak_gate
-     - 706
-     - 198.6 to 207.9 (9.2)
-     - 124.9 to 131.4 (6.5)
+     - 707
+     - 264.1 to 272.2 (8.1)
+     - 156.0 to 163.5 (7.5)
    * - clk, fine_gate
      - 551
-     - 197.2 to 210.0 (12.9)
-     - 125.5 to 133.2 (7.7)
+     - 258.9 to 270.8 (11.9)
+     - 155.9 to 162.9 (7.0)
    * - clk, frame[0] read_gate, read data registers
-     - 128
-     - 203.3 to 205.3 (1.9)
-     - 126.7 to 128.5 (1.8)
+     - 129
+     - 261.1 to 263.6 (2.5)
+     - 148.6 to 150.6 (2.0)
    * - clk, frame[1] read_gate, read data registers
-     - 128
-     - 198.9 to 205.7 (6.8)
-     - 121.3 to 125.0 (3.7)
+     - 129
+     - 262.4 to 265.7 (3.3)
+     - 153.8 to 156.8 (3.1)
    * - clk, accumulator read_gate, read data registers
-     - 256
-     - 201.3 to 206.2 (4.9)
-     - 120.8 to 125.7 (4.9)
-   * - clk, frame[0] memory_gate, macro clock pins
+     - 257
+     - 262.0 to 265.5 (3.5)
+     - 149.3 to 153.2 (3.9)
+   * - clk, frame[0] memory_gate, read_half registers
+     - 5
+     - 257.9 to 258.4 (0.5)
+     - 149.4 to 150.0 (0.6)
+   * - clk, frame[1] memory_gate, read_half registers
+     - 5
+     - 265.9 to 266.9 (1.0)
+     - 154.9 to 156.0 (1.1)
+   * - clk, frame[0] macros' gate, macro clock pins
      - 8
-     - 185.9 to 192.1 (6.2)
-     - 111.8 to 118.1 (6.3)
-   * - clk, frame[1] memory_gate, macro clock pins
+     - 173.1 to 177.3 (4.1)
+     - 99.7 to 103.6 (3.8)
+   * - clk, frame[1] macros' gate, macro clock pins
      - 8
-     - 185.1 to 188.7 (3.6)
-     - 110.8 to 114.5 (3.7)
+     - 174.2 to 178.0 (3.8)
+     - 99.8 to 103.4 (3.6)
    * - clk, accumulator memory_gate, macro clock pin
      - 1
-     - 173.7
-     - 104.6
-   * - clk, frame memory_gate, read_half registers
-     - 8
-     - 134.7 to 137.2 (2.5)
-     - 82.2 to 84.5 (2.3)
+     - 166.8
+     - 97.8
    * - cfg_clk, all registers (none gated)
      - 254
-     - 203.8 to 216.8 (13.0)
-     - 124.0 to 133.3 (9.3)
+     - 264.6 to 269.9 (5.2)
+     - 158.8 to 165.2 (6.4)
    * - cfg_clk, port registers
      - 38
-     - 204.6 to 215.8 (11.2)
-     - 125.4 to 132.4 (7.0)
+     - 264.7 to 269.0 (4.3)
+     - 160.1 to 165.0 (4.9)
 
-The clk tree holds 244 buffers, no inverters and 11 clock gates, and the cfg_clk tree 19
-buffers and no gate. All registers of clk outside the memory gates arrive within 190.8 to
-210.1 ps at SS and 117.1 to 133.2 ps at FF, so gated and ungated branches are balanced to
-about 20 ps. The macro clock pins arrive 6 to 25 ps ahead of the clk mean of 198.5 ps at SS,
-as intended for SRAM hold. The skew of 75 ps over all clk registers comes from the eight
-read_half registers, which hang on the memory gate outputs ahead of the macro clock buffers and
-arrive about 63 ps before the mean at SS. They sample the read address beside the banks, and
-their paths keep more than 250 ps of setup at SS. The cfg_clk registers arrive 7.8 ps after
-the clk mean at SS (206.3 against 198.5 ps).
+The registers' counts include the ten scan lock-up latches, one on each of ten branches. The clk tree holds 249 buffers, no inverters and
+13 clock gates, and the cfg_clk tree 22 buffers and no gate. All clk registers arrive within
+257.4 to 276.1 ps at SS and 145.9 to 163.5 ps at FF, so gated and ungated branches are balanced
+to under 20 ps; the read_half registers no longer arrive early, since their gate stays on the
+tree. The macro clock pins arrive 86 to 97 ps ahead of the clk mean of 264.0 ps at SS and 53 to
+59 ps ahead of the mean of 156.8 ps at FF, as intended for SRAM hold. The cfg_clk registers
+arrive 1.9 ps after the clk mean at SS (265.9 against 264.0 ps).
 
-Sign-off extracts the same layout itself, and with its parasitics the same script reads the
-clk mean 0.9 ps later and the cfg_clk mean 5.5 ps later (199.4 and 211.8 ps at SS, 125.2 and
-131.6 ps at FF). These means equal the clock arrivals in sign-off's report. With them cfg_clk
-arrives about 12 ps after the clk mean at SS, against 7.8 ps with the layout's own
-extraction, and still well inside the 30 ps allowed at the register file.
+Sign-off extracts the same layout itself, and its clock arrivals put the clk mean at 264.3 ps
+and the cfg_clk mean at 272.3 ps at SS (157.5 and 166.5 ps at FF, run full-8). With them
+cfg_clk arrives about 8 ps after the clk mean at SS, well inside the 30 ps allowed at the
+register file.
 
-The clock network draws 4.74 mW at TT with every gate open (clk 4.60 mW, cfg_clk 0.14 mW),
-counting the tree cells and the switching of the nets they drive. Of this, 0.69 mW on clk
+The clock network draws 4.83 mW at TT with every gate open (clk 4.69 mW, cfg_clk 0.14 mW),
+counting the tree cells and the switching of the nets they drive. Of this, 0.67 mW on clk
 and all 0.14 mW on cfg_clk are ungated and toggle in every cycle. The figure does not change
 between data activities of 0.1 and 0.3 at the inputs. The clock pins' own internal power
 belongs to the registers and macros. Sign-off's workload run gives the clock network
-1.10 mW, since the gated branches toggle only while their units run.
+1.10 mW (full-8), since the gated branches toggle only while their units run.
 
 Floorplan
 ---------
@@ -457,7 +463,7 @@ No band may start above about 60% cell density, measured beside its macros.
 .. figure:: valongo_ede_units.png
    :alt: placed cells of valongo_ede coloured by unit, with the macros and pin groups named
 
-   Placed cells of the leakage-recovery ECO database (run eco-2, the placement of run full-5)
+   Placed cells of the leakage-recovery ECO database (run eco-5, the placement of run full-8)
    coloured by unit. Buffers added by the flow take the colour of the unit they drive, and the
    clock tree, clock gates and reset synchronizers are grey. Made by make picture.
 

@@ -1,6 +1,47 @@
 Hold buffers
 ============
 
+Release 1.1
+-----------
+
+``make hold-buffers`` on the frozen database of run full-8 (the layout of release 1.1, flow at
+commit a74ecc4), with the layout's own parasitics. The classes are those of release 1.0 below.
+The last line is new: it counts the hold buffers on a path that has under 50 ps of setup slack
+at SS, and names each.
+
+.. code-block:: text
+
+    class                          buffers  area um2  power uW  cells
+    transmit frame bank inputs           0      0.00      0.00
+    receive frame bank inputs            0      0.00      0.00
+    accumulator inputs                   0      0.00      0.00
+    port registers                     375     34.51     52.02  BUFx2 129, BUFx4 246
+    output ports                         0      0.00      0.00
+    scan inputs                          5      0.36      3.12  BUFx2 5
+    other clk registers                142     12.54    101.81  BUFx4 75, BUFx2 67
+    other cfg_clk registers            167     13.87    111.81  BUFx4 58, BUFx2 109
+    untimed                              0      0.00      0.00
+    total                              689     61.28    268.76
+
+    hold buffers on paths with under 50 ps of setup slack at SS: 0
+
+Against release 1.0 (2,991 buffers), the memories' inputs lost all 714 and the scan inputs 1,645
+of their 1,650. The macros' clock pins now lead the mean register arrival by 53 to 59 ps at FF
+(flow's final summary), and the chains are stitched by clock branch with lock-up latches where
+a chain changes branch (record Respin of the base layers for release 1.1). The port registers keep 375 buffers
+(321 in release 1.0): their hold follows the locked input budgets, whose minimum of 0 lets an
+input change as the edge reaches the port registers. The paths between clk and cfg_clk carry
+38 ps of hold uncertainty; the buffers of the two register classes were not split further by
+the clocks of their paths. Of
+the 689 buffers, 0 sit on a path with under 50 ps of setup slack; the setup guard of hold repair
+kept them off. The 2.0 mW power column of release 1.0 fell to 0.27 mW (default activity 0.1,
+as below).
+
+The sections below are the record of release 1.0 (run full-5), kept as it was.
+
+Release 1.0
+-----------
+
 The plan takes the SRAM clock pins from an early point of the clock tree, so that the memories'
 inputs get their hold time from the clock and not from hold buffers. Run full-5 gives the macro
 clock pins only 6 to 19 ps of lead over the mean register arrival at FF, where about 50 ps was
@@ -8,7 +49,7 @@ planned. This record counts what hold repair inserted, by the endpoint that each
 and finds where the buffers go and why.
 
 Count
------
+~~~~~
 
 ``make hold-buffers`` (flow/hold_buffers.tcl) reads the frozen database of full-5 (commit
 73ec733) with its parasitics, takes every cell that hold repair inserted (the flow's repair after
@@ -35,7 +76,7 @@ The 2,991 buffers are 5.8% of the 51,985 placed cells and 3.4% of the cell area.
 inputs carry 714 of them (24%). The scan inputs carry 1,650 (55%).
 
 Memory clock lead
------------------
+~~~~~~~~~~~~~~~~~
 
 Each memory has a clock gate of its own (``frame[0].store.memory_gate``,
 ``frame[1].store.memory_gate``, ``accumulator.memory_gate``) that drives only the memory's
@@ -72,7 +113,7 @@ Since the memories' inputs carry less than a quarter of the hold buffers, the cl
 was kept as it is. No run with a changed memory branch was made.
 
 Scan chains
------------
+~~~~~~~~~~~
 
 The largest class is the scan inputs. A chain link joins two neighbouring flops, often of
 different clock branches, through a short wire. A typical link at FF:
@@ -100,7 +141,7 @@ at placement, so it means a new layout and sign-off of both databases, for buffe
 139 um2 (1.9% of cell area).
 
 Not checked
------------
+~~~~~~~~~~~
 
 The power column rests on a default activity, not on the workload, and on typical-only views
 for the memories. The classes come from the shortest path at FF only, so a buffer that serves

@@ -1,6 +1,161 @@
 Closure
 =======
 
+Release 1.1
+-----------
+
+Both databases of release 1.1 give SIGNOFF PASS: the frozen layout of run full-8 and its
+leakage-recovery ECO, run eco-5. ``make closure`` ran on each with sign-off's own extraction
+(the variant command below, SPEF from each sign-off run), one corner and mode a session, as for
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Worst slack, ps
+     - Sign-off
+     - Own run, sign-off's extraction
+     - Own run, layout's extraction
+   * - full-8, setup at SS, func
+     - 42.1, butterfly (fft.rotate[1] multiplier)
+     - 37.7, cross-spectrum lane; butterfly 42.1
+     - 24.7 (flow summary)
+   * - full-8, hold at FF, func and shift
+     - 11.9, scan link in fft.rotate[2]
+     - 11.9, same path
+     - 12.0, same path
+   * - eco-5, setup at SS, func
+     - 16.5, peak squarer
+     - 16.1, peak squarer
+     - 11.3, fine squarer
+   * - eco-5, hold at FF, func and shift
+     - 11.9, same as full-8
+     - 11.9, same path
+     - 12.0, same path
+
+On full-8 the own run finds a cross-spectrum lane path at 37.7 ps
+(cross_spectrum.lane_transmit[1][27] to lanes[1].u_lane.imag_high[1][22]) under sign-off's
+worst, 42.1 ps on the butterfly, which the own run reads alike; the two timers read the lane
+path 4.4 ps or more apart, and the cause was not traced. The peak and fine adder arc on which
+the timers disagreed in release 1.0 no longer sets any class's hold.
+
+Worst slack of each endpoint class, func mode, sign-off's extraction, ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Class
+     - full-8 setup SS
+     - full-8 hold FF
+     - eco-5 setup SS
+     - eco-5 hold FF
+   * - Butterfly and twiddle
+     - 42.1
+     - 11.9
+     - 24.8
+     - 11.9
+   * - Read and write crossbars
+     - 100.9
+     - 13.5
+     - 72.9
+     - 15.4
+   * - Frame bank inputs
+     - 148.6
+     - 32.4
+     - 27.2
+     - 32.4
+   * - Frame bank outputs
+     - 225.9
+     - 21.2
+     - 186.5
+     - 21.2
+   * - Accumulator inputs
+     - 376.1
+     - 32.8
+     - 356.9
+     - 40.5
+   * - Accumulator outputs
+     - 170.5
+     - 15.3
+     - 170.5
+     - 15.4
+   * - Cross-spectrum lanes
+     - 37.7
+     - 12.0
+     - 25.0
+     - 12.0
+   * - Normalize
+     - 44.9
+     - 13.3
+     - 23.6
+     - 13.1
+   * - Peak
+     - 53.4
+     - 13.0
+     - 16.1
+     - 17.2
+   * - Fine
+     - 46.9
+     - 12.5
+     - 22.0
+     - 12.6
+   * - Register file
+     - 151.5
+     - 17.1
+     - 33.6
+     - 17.1
+   * - Stream, timestamp and result ports
+     - 132.0
+     - 19.4
+     - 22.9
+     - 19.5
+   * - Reset bounds
+     - 128.2
+     - 20.8
+     - 68.2
+     - 20.8
+   * - Control, capture, window and transport
+     - 70.4
+     - 13.1
+     - 22.3
+     - 14.8
+   * - Clock gate enables
+     - 88.6
+     - 118.5
+     - 45.6
+     - 118.5
+   * - Scan ports and lock-up latches
+     - 92.0
+     - 28.3
+     - 23.8
+     - 28.3
+   * - Clk to cfg_clk
+     - 205.7
+     - 35.9
+     - 179.2
+     - 35.9
+   * - Cfg_clk to clk
+     - 195.5
+     - 25.8
+     - 88.8
+     - 25.8
+
+Against release 1.0, the frame bank inputs keep 148.6 ps of setup on full-8 (120.1 ps in
+release 1.0) and 27.2 ps after recovery, with the macros clocked 53 to 59 ps ahead of the
+registers at FF, and their hold rose from 26.1 to 32.4 ps at FF with no hold buffer on them.
+The control class, which held release 1.0's worst setup path through the two hold buffers on
+sequencer.capture_target, now keeps 70.4 ps. Setup on full-8 is set by the datapath adders
+(butterfly, lanes, normalize, fine and peak at 37.7 to 53.4 ps). Hold in the datapath classes
+lies between 11.9 and 13.5 ps, the worst being a scan link inside one leaf; the other hold
+classes were not traced path by path. After recovery the worst class is peak at 16.1 ps, and
+nine classes lie between 16 and 28 ps. The sections below are the record of release 1.0 (runs full-5 and eco-2), kept as it
+was.
+
+Release 1.0
+-----------
+
 Both databases give SIGNOFF PASS: the frozen layout of run full-5 (commit 73ec733) and its
 leakage-recovery ECO, run eco-2. This record gives their worst paths, from sign-off's own
 reports, and the worst path of every endpoint class, from ``make closure`` (flow/closure.tcl
@@ -19,7 +174,7 @@ Every figure below comes from that run unless it says otherwise, because it agre
 sign-off.
 
 Agreement with sign-off
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +226,7 @@ is left free. The same happens on the fine unit's magnitude adder (12.5 ps). The
 The flow repairs with scan_en free and is not affected.
 
 Worst paths
------------
+~~~~~~~~~~~
 
 Sign-off's worst func setup path at SS on full-5 runs through the capture target adder of the
 sequencer and ends in two hold buffers::
@@ -132,7 +287,7 @@ path at FF, 13.5 ps, is again a scan hop (fft.rotate[2].cmul.re_re_low[0] to im_
 with 30.9 ps of clock-to-output and 1.9 ps of derate. Shift setup is unchanged by the ECO.
 
 Endpoint classes
-----------------
+~~~~~~~~~~~~~~~~
 
 A path belongs to the class of its endpoint, found from the flat cell name by the patterns in
 the script. The reset class and the port classes also take every path that starts at their
@@ -278,7 +433,7 @@ on scan inputs, 508 on frame bank inputs, 206 on accumulator inputs and 321 on p
 registers (see Hold buffers). Most other classes are limited by scan hops without a buffer.
 
 A clock 5% faster
------------------
+~~~~~~~~~~~~~~~~~
 
 At 845 ps every clk path loses 44 ps, cfg_clk paths lose 88 ps, and the port budgets stay.
 On full-5 five classes then fall below zero: control (-9.4 ps), peak (-8.7 ps), lanes
@@ -295,7 +450,7 @@ for 845 ps, since recovery left six classes between 14 and 34 ps and the registe
 55 ps, so leakage recovery would be run again on the new frozen layout.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The classes were timed at SS and FF only, not at TT. The 845 ps judgement subtracts from the
 889 ps paths and was not timed with a faster clock, and the paths behind each class's worst

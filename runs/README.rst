@@ -160,9 +160,50 @@ in the last column.
      - 0
      - 7,472
      - `Release 1.0 <release-1.0.rst>`_
+   * - trials 1 to 7
+     - uncommitted
+     - final stage, flow
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - `Respin of the base layers for release 1.1 <respin-1.1.rst>`_
+   * - full-8
+     - a74ecc4
+     - sign-off, PASS, respin of the base layers
+     - +42.1
+     - 0.0
+     - +11.9
+     - 0
+     - 0
+     - 7,381
+     - `Respin of the base layers for release 1.1 <respin-1.1.rst>`_
+   * - eco-4
+     - 7588e2c
+     - sign-off, PASS, setup under the 10 ps kept for the SoC
+     - +9.9
+     - 0.0
+     - +11.9
+     - 0
+     - 0
+     - 7,381
+     - `Respin of the base layers for release 1.1 <respin-1.1.rst>`_
+   * - eco-5
+     - c87367b
+     - sign-off, PASS, views committed
+     - +16.5
+     - 0.0
+     - +11.9
+     - 0
+     - 0
+     - 7,381
+     - `Respin of the base layers for release 1.1 <respin-1.1.rst>`_
 
 From full-1 on, slack is sign-off's (setup at SS, hold at FF, func mode) except where the row
 says flow. Overflow counts global-route overflow, and DRC the sign-off deck's markers.
 
 Other records: `Mutants <mutants.rst>`_, `Hold buffers <hold-buffers.rst>`_, `Closure <closure.rst>`_,
-`Hand-off package <handoff.rst>`_, `Release 1.0 <release-1.0.rst>`_.
+`Hand-off package <handoff.rst>`_, `Release 1.0 <release-1.0.rst>`_, `Baseline of release 1.0
+<baseline-1.0.rst>`_, `Respin of the base layers for release 1.1 <respin-1.1.rst>`_.

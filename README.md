@@ -9,52 +9,88 @@ hardened as one flat ASAP7 block, `valongo_ede`, with nine SRAM macros, at 1.125
 
 <img src="doc/valongo_ede_eco.png" alt="routed layout of the leakage-recovery ECO database" height="480">
 
-The picture shows the released database, the leakage-recovery ECO of run eco-2 (make picture),
+The picture shows the released database, the leakage-recovery ECO of run eco-5 (make picture),
 with the macros highlighted over the routing on M4 to M7. The receive frame banks stand on the
 west edge of the 70.3 x 351.5 um die, the transmit frame banks on the east edge and the
 accumulator above them. The receive stream and result pins are on the north edge, the transmit
 stream pins on the south edge, and the AXI4-Lite, clock, reset, timestamp and scan pins on the
 west edge.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block. Both databases give SIGNOFF PASS: the frozen layout
-(`valongo_ede`) and the leakage-recovery ECO (`valongo_ede_eco`) from which the views are
-handed off. The figures below come from the sign-off runs full-7 and eco-3 at commit 8db13d0,
-whose databases are the same, byte for byte in DEF and views, as those of runs full-5 and
-eco-2 at commit 73ec733. [runs/release-1.0.rst](runs/release-1.0.rst) records `make signoff`
-from a clean checkout of the release commit, with `signoff run --release` on both
-configurations.
+Release 1.1 is a respin of the base layers of release 1.0, with the same RTL, outline, pins and
+synthesized netlist. It recovers area and power where release 1.0 paid for hold with buffers:
+the scan chains are stitched by clock branch after the clock tree, with lock-up latches where a
+chain changes branch; the memories' clock gates stand at the clock pin and the register tree
+starts two buffers later, so the macros' clock leads the registers by about 50 ps; hold repair
+keeps off paths with under 50 ps of setup slack; and 39 groups of spare cells stand over the
+core for later metal-only changes. Leakage recovery tries every remaining low-Vt cell alone
+after its bulk swap. Both databases give SIGNOFF PASS: the frozen layout (`valongo_ede`, run
+full-8) and the leakage-recovery ECO (`valongo_ede_eco`, run eco-5) from which the views are
+handed off. [runs/release-1.1.rst](runs/release-1.1.rst) records `make signoff` from a clean
+checkout of the release commit with `signoff run --release` on both configurations, and
+[runs/respin-1.1.rst](runs/respin-1.1.rst) the trials behind the changes.
 
-| Target | Limit | Measured | Run |
+Release 1.0 against 1.1, for each figure of the baseline
+([runs/baseline-1.0.rst](runs/baseline-1.0.rst)) and each target of the respin. Release 1.0's
+figures are from runs full-7 and eco-3 at commit 8db13d0 (the databases of full-5 and eco-2),
+release 1.1's from runs full-8 (layout inputs at commit a74ecc4) and eco-5 (commit c87367b).
+`make figures` prints the 1.1 column from the build.
+
+| Figure | Target for 1.1 | Release 1.0 | Release 1.1 |
 | --- | --- | --- | --- |
-| Setup slack, clk 889 ps at SS, func | >= 0 | +34.8 ps | full-7 |
-| Hold slack at SS and FF | >= 0, 10 ps in hand | +37.7 ps SS, +14.4 ps FF | full-7 |
-| Shift mode at 200 MHz | >= 0 | +890 ps setup at SS (the rst_n recovery check), +14.4 ps hold at FF | full-7 |
-| Port register skew from the mean at SS | 5% of the period | 12.4 ps clk (44.5 allowed), 15.4 ps cfg_clk (88.9 allowed) | full-7 |
-| cfg_clk mean arrival after clk | within the 30 ps pin skew | 12.2 ps at SS | full-7 |
-| Clock-pin slew at TT | 60 ps | 37.7 ps | full-7 |
-| Static IR drop per rail at TT | 3% | 0.97% VDD, 0.78% VSS | full-7 |
-| Power at TT on the workload | | 30.98 mW (25.93 mW in the macros, estimate) | full-7 |
-| Estimate time, four captures | 16,000 cycles | 14,638 cycles | full-7, bench workload run |
-| Outline, fixed at RTL freeze | 5:1, 52% utilization at start | 70.308 x 351.540 um, 52.52% at start | full-7 |
-| Placed cells | about 50,000 | 51,985 | full-7 |
-| Synthesized cells | at most 100,000 | 46,064 | full-7 |
-| SLVT share | at most 32% | 0% | eco-3, own check |
-| RVT share after leakage recovery | at least 30% | 83.3% (73.0% before) | eco-3, own check |
-| Cell leakage at TT, sum of the cells' Liberty leakage | | 21.9 uW after recovery (29.1 uW before) | eco-3, own check |
-| Setup and hold after recovery | >= 0, 10 ps in hand | +13.8 ps setup at SS, +13.5 ps hold at FF | eco-3 |
-| DRC, LVS, routing | clean | clean (DRC on the sampled windows) | full-7, eco-3 |
-| Testbench, coverage, mutants | pass, 90% | pass, 99.6% lines, 97.6% branches, 28 of 30 and 17 of 20 mutants | full-7 |
-| Equivalence and RTL comparison of the final netlist | pass | pass | full-7, eco-3 |
+| Hold buffers, total | at most 1,200 | 2,991 | 689 |
+| Hold buffers on scan inputs | at most 200 | 1,650 | 5 |
+| Hold buffers on the memories' inputs | at most 150 | 714 | 0 |
+| Hold buffers on the port registers | kept | 321 | 375 |
+| Hold buffers on other registers (clk, cfg_clk) | | 213, 93 | 142, 167 |
+| Hold buffers on paths under 50 ps of setup slack at SS | none where the clock or sizing can meet hold | not counted; the worst setup path (+34.8 ps) ran through two | 0 |
+| Macro clock lead over the mean register arrival at FF | about 50 ps | 5.8 to 19.3 ps | 53.2 to 59.0 ps |
+| Placed cells | about 50,000 | 51,985 | 50,518 (546 spare cells included) |
+| Cell area | below 1.0's without the spares | 7,472.45 um2 | 7,380.50 um2; 7,314.54 um2 without the spares |
+| Spare cells | about 1% of the placed cells | none | 546 cells (1.1%) in 39 groups, 65.96 um2 |
+| Utilization | | 55.11% | 54.71% |
+| Wire length | | 385,875 um | 387,269 um |
+| Power at TT on the workload, frozen | below 1.0's | 30.978 mW | 30.961 mW |
+| Power at TT on the workload, after recovery | below 1.0's | 30.960 mW | 30.916 mW |
+| Clock network power (share) | | 1.103 mW (3.6%) | 1.098 mW (3.5%) |
+| Cell leakage at TT after recovery, sum of Liberty leakage | at most 21.9 uW | 21.9 uW | 18.1 uW |
+| Cell leakage at TT after recovery, timer | | 13.4 uW | 11.5 uW |
+| Setup at SS, frozen, func | at least +30 ps | +34.8 ps | +42.1 ps |
+| Setup at SS, after recovery, func | at least +10 ps | +13.8 ps | +16.5 ps |
+| Hold at FF, frozen, func and shift | at least +10 ps | +14.4 ps | +11.9 ps |
+| Hold at FF, after recovery, func and shift | at least +10 ps | +13.5 ps | +11.9 ps |
+| Setup at SS, shift (the rst_n recovery check) | >= 0 | +890.2 ps | +890.6 ps |
+| Outline, pins | unchanged | 70.308 x 351.540 um, 309 signal pins | unchanged (LEF identical) |
+| Estimate time, four captures | 16,000 cycles, unchanged | 14,638 cycles | 14,638 cycles |
 
-Runs full-7 and eco-3 ran at commit 8db13d0 and are listed with the others in
-[runs/](runs/README.rst). The own checks are the project's scripts run by `make signoff`.
+The other targets of the specification, from the same runs:
+
+| Target | Limit | Release 1.1 | Run |
+| --- | --- | --- | --- |
+| Hold slack at SS and FF | >= 0, 10 ps in hand | +27.2 ps SS, +11.9 ps FF | full-8 |
+| Port register skew from the mean at SS | 5% of the period | 12.9 ps clk (44.5 allowed), 6.5 ps cfg_clk (88.9 allowed) | full-8 |
+| cfg_clk mean arrival after clk | within the 30 ps pin skew | 8.0 ps at SS | full-8 |
+| Clock-pin slew at TT | 60 ps | 39.6 ps | full-8 |
+| Static IR drop per rail at TT | 3% | 0.97% VDD, 0.97% VSS | full-8 |
+| Synthesized cells | at most 100,000 | 46,064 | full-8 |
+| SLVT share | at most 32% | 0% | eco-5, own check |
+| RVT share after leakage recovery | at least 30% | 89.3% (67.4% before) | eco-5, own check |
+| DRC, LVS, routing | clean | clean (DRC on the sampled windows) | full-8, eco-5 |
+| Testbench, coverage, mutants | pass, 90% | pass, 99.6% lines, 97.6% branches, 28 of 30 and 17 of 20 mutants | full-8 |
+| Equivalence and RTL comparison of the final netlist | pass | pass | full-8, eco-5 |
+
+The runs are listed with the others in [runs/](runs/README.rst). The own checks are the
+project's scripts run by `make signoff`.
 
 ### Closed
 
 - Function, throughput, timing in both modes at SS and FF, power grid, IR drop, DRC, LVS,
   equivalence and the Vt mix, on both databases.
+- Every target of the respin: hold buffers in total, on scan inputs and on the memories'
+  inputs; cell area without the spares and power below release 1.0's; leakage after recovery;
+  setup and hold on both databases; outline, pins and estimate cycles unchanged.
+- The testbench with its cell and macro models is the locked one.
 - The 21 faults found in the review of the plan (doc/design_review.rst) are fixed and covered,
   except DR-4, below.
 - The hand-off package (`make handoff`), whose text views are committed under
@@ -65,9 +101,15 @@ Runs full-7 and eco-3 ran at commit 8db13d0 and are listed with the others in
 - DR-4 is partly open. The misalignment rule tolerates one sample of jitter between the two
   streams, so a single lost receive sample shifts the rest of the receive frame by one sample
   without a flag (Interface, section Operation).
-- The memories' clock pins lead the registers by 6 to 25 ps instead of the planned 50 ps, and
-  hold repair adds 714 buffers at their inputs and 1,650 on the scan chains
-  ([runs/hold-buffers.rst](runs/hold-buffers.rst)).
+- Hold at FF is +11.9 ps on both databases, 2.5 ps less than release 1.0 kept, though above the
+  10 ps left for the SoC.
+- The static drop on VSS rose from 0.78% to 0.97%, at the cluster of clock cells at the root of
+  clk (doc/integration.rst, Power).
+- The clock insertion grew by about 66 ps at SS and 33 ps at FF, which the SoC's clock tree
+  must allow for (doc/integration.rst, Clocks).
+- The buffers between the clocks (375 on port registers, 167 on other cfg_clk registers) were
+  not reduced. A trial that clocked the register file's outputs later did worse and was not
+  kept (runs/respin-1.1.rst).
 - The macros' timing and power views are typical-corner only, so macro timing, power and
   leakage are estimates. The macros are empty cells in the GDS.
 - Sign-off's DRC deck samples 58 of the die's 288 windows.
@@ -76,6 +118,11 @@ Runs full-7 and eco-3 ran at commit 8db13d0 and are listed with the others in
 `signoff/pending` is empty. The locked size figure of 100,000 cells is a ceiling on the
 synthesized count, set at twice the plan because synthesis settings alone move the count by
 about half. The placed count is compared with the specification's estimate in the table.
+
+## Release 1.0
+
+Release 1.0 is commit d787d73; [runs/release-1.0.rst](runs/release-1.0.rst) records it and its
+figures are those of the table above.
 
 ## Documents
 
@@ -108,7 +155,8 @@ sign-off's early checks on the placed DEF. The last line reads `N passed, N fail
 hand-off package, runs the project's own checks and then sign-off of both databases
 (`make signoff SIGNOFF_FLAGS=--release` for a release). It takes about 25 minutes on 15 cores. Other targets: `synth`, `floorplan`, `pdn`, `place`, `cts`,
 `route`, `eco`, `finish`, `gds`, `views`, `leakage`, `eco-gds`, `eco-views`, `handoff`,
-`picture`, `reports` (hold buffers, clock tree and closure) and `own-checks`. Build results go
+`picture`, `reports` (hold buffers, clock tree and closure), `figures` (the release figures,
+after `make signoff`) and `own-checks`. Build results go
 to `build/`.
 
 `make handoff` writes the hand-off views of the ECO database (GDS, LEF, Liberty at SS and FF,

@@ -305,7 +305,11 @@ def check_chains(check, design, masters, settings):
     counts = [int(value) for value in settings["scan_domains"].split()[1::2]]
     expected = [domain for domain, count in zip(domains, counts) for _ in range(count)]
     limit = int(settings["scan_max_length"])
-    scan_flops = {name for name, value in design["components"].items() if value[0].startswith("SDFH")}
+    # Spare scan flops (spare_*) stand off the chains with every input tied.
+    spares = {name for name, value in design["components"].items()
+              if value[0].startswith("SDFH") and name.startswith("spare_")}
+    scan_flops = {name for name, value in design["components"].items()
+                  if value[0].startswith("SDFH")} - spares
     stitched = set()
     for chain, domain in enumerate(expected):
         start = nets_of.get(("PIN", f"scan_in[{chain}]"))
@@ -341,7 +345,13 @@ def check_chains(check, design, masters, settings):
         return None, None
 
     wrong = set()
+    untied = set()
     for (instance, pin), net in nets_of.items():
+        if instance in spares:
+            source, output = driver(net)
+            if source in (None, "PIN") or not design["components"][source][0].startswith("TIE"):
+                untied.add(f"{instance}/{pin} from {source}/{output}")
+            continue
         feeds_chain = pin == "SI" or (instance == "PIN" and pin.startswith("scan_out"))
         if feeds_chain:
             source, output = driver(net)
@@ -350,6 +360,7 @@ def check_chains(check, design, masters, settings):
             if not legal:
                 wrong.add(f"{instance}/{pin} from {source}/{output}")
     check.expect(not wrong, f"every scan input is fed by a scan flop or a scan port {sorted(wrong)[:3]}")
+    check.expect(not untied, f"every pin of the {len(spares)} spare scan flops that has a net is tied {sorted(untied)[:3]}")
     plain = [name for name, value in design["components"].items()
              if value[0].startswith("DFF") and "RESETN" not in masters[value[0]]["pins"]]
     asynchronous = [name for name, value in design["components"].items() if "RESETN" in masters[value[0]]["pins"]]

@@ -64,3 +64,15 @@ Sign-off of eco-2 then passed::
 
     figures: power_mw=30.96 setup_slack_ns=0.013826 hold_slack_ns=0.013483
     SIGNOFF PASS valongo_ede_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.1
+-----------
+
+For release 1.1 the recovery runs on the respun frozen database (full-8) and has a second
+pass: after the bulk swap and the revert of whole failing paths, every low-Vt cell left outside
+the clock tree is swapped alone, the cells with most slack first, and kept where the worst
+setup and hold still meet their guards. The setup guard went from 15 to 20 ps after sign-off
+read the first such recovery (eco-4) at +9.9 ps. Run eco-5 kept 11,098 swaps, 4,077 of them from
+the second pass; RVT went from 67.4% to 89.3% of cells and the cells' leakage at TT, as the sum
+of their Liberty leakage, from 33.5 to 18.1 uW, with +16.5 ps of setup at SS and +11.9 ps of
+hold at FF at sign-off. The record Respin of the base layers for release 1.1 gives the trials.

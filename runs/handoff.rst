@@ -1,8 +1,12 @@
 Hand-off package
 ================
 
-The hand-off views of valongo_ede are written from the leakage-recovery database of run eco-2
-(build/valongo_ede_eco/8_leakage.odb) by ``make handoff`` into build/handoff/. The view checks
+The hand-off views of valongo_ede are written from the leakage-recovery database
+(build/valongo_ede_eco/8_leakage.odb) by ``make handoff`` into build/handoff/. For release 1.1
+that is run eco-5 (source commit c87367b); its LEF equals release 1.0's, and its SS and FF
+Liberty views, SDC, Vt-mix report and manifest were committed again, each written in a session
+with one corner loaded. The three view checks passed on them. The rest of this record gives the
+release 1.0 set of run eco-2, for which the package was first built. The view checks
 run at the end of the same target. ``make handoff-update`` copies the text files into handoff/,
 and sign-off's rebuilt check compares those copies with the ones just built. ``make signoff``
 builds the hand-off before it runs sign-off.

@@ -200,10 +200,20 @@ in the last column.
      - 0
      - 7,381
      - `Respin of the base layers for release 1.1 <respin-1.1.rst>`_
+   * - release-1.1
+     - fe0932b
+     - make signoff, clean checkout, signoff run --release, PASS
+     - +42.1
+     - 0.0
+     - +11.9
+     - 0
+     - 0
+     - 7,381
+     - `Release 1.1 <release-1.1.rst>`_
 
 From full-1 on, slack is sign-off's (setup at SS, hold at FF, func mode) except where the row
 says flow. Overflow counts global-route overflow, and DRC the sign-off deck's markers.
 
 Other records: `Mutants <mutants.rst>`_, `Hold buffers <hold-buffers.rst>`_, `Closure <closure.rst>`_,
 `Hand-off package <handoff.rst>`_, `Release 1.0 <release-1.0.rst>`_, `Baseline of release 1.0
-<baseline-1.0.rst>`_, `Respin of the base layers for release 1.1 <respin-1.1.rst>`_.
+<baseline-1.0.rst>`_, `Respin of the base layers for release 1.1 <respin-1.1.rst>`_, `Release 1.1 <release-1.1.rst>`_.

@@ -27,8 +27,9 @@ keeps off paths with under 50 ps of setup slack; and 39 groups of spare cells st
 core for later metal-only changes. Leakage recovery tries every remaining low-Vt cell alone
 after its bulk swap. Both databases give SIGNOFF PASS: the frozen layout (`valongo_ede`, run
 full-8) and the leakage-recovery ECO (`valongo_ede_eco`, run eco-5) from which the views are
-handed off. [runs/release-1.1.rst](runs/release-1.1.rst) records `make signoff` from a clean
-checkout of the release commit with `signoff run --release` on both configurations, and
+handed off. Release 1.1 is commit fe0932b, tagged v1.1.
+[runs/release-1.1.rst](runs/release-1.1.rst) records `make signoff` from a clean checkout of
+it with `signoff run --release` on both configurations (27 minutes), and
 [runs/respin-1.1.rst](runs/respin-1.1.rst) the trials behind the changes.
 
 Release 1.0 against 1.1, for each figure of the baseline

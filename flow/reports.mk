@@ -68,3 +68,13 @@ figures: | $(REPORTS)
 	  --hold-buffers $(REPORTS)/hold_buffers.rpt --vt-mix $(HANDOFF)/vt_mix.rpt --summary $(REPORTS)/7_final.summary.rpt \
 	  --def $(RESULTS)/7_final.def --lef $(CELL_LEFS) > $(REPORTS)/figures.rpt
 	cat $(REPORTS)/figures.rpt
+
+# clock lead and input slack of each macro, on either database
+.PHONY: macro-lead macro-lead-final macro-lead-eco
+macro-lead-final macro-lead-eco: macro-lead-%: | $(REPORTS) $(LOGS)
+	$(REPORT_ENV) DATABASE=$(DATABASE_$*).odb SPEF=$(SPEF_$*) REPORT=$(REPORTS)/macro_lead_$*$(VARIANT).rpt \
+	  $(PNR) $(PNR_FLAGS) flow/macro_lead.tcl > $(LOGS)/macro_lead_$*$(VARIANT).log 2>&1 \
+	  || { tail -5 $(LOGS)/macro_lead_$*$(VARIANT).log; exit 1; }
+	cat $(REPORTS)/macro_lead_$*$(VARIANT).rpt
+
+macro-lead: macro-lead-final macro-lead-eco

@@ -70,6 +70,83 @@ later at FF. That costs two cells, not a stage at every leaf. The macros' gates 
 them, and the cfg_clk tree's delay chain follows, since it matches the mean arrival of the two
 trees.
 
+Each macro's lead and the slack left on its input paths, on the kept layout with sign-off's
+own extraction (``make macro-lead-final macro-lead-eco VARIANT=_signoff_extraction
+SPEF_final=build/signoff/valongo_ede/parasitics/SS.spef
+SPEF_eco=build/signoff/valongo_ede_eco/parasitics/SS.spef``, flow/macro_lead.tcl). Lead is the
+mean clk register arrival at FF (157.5 ps) less each clock pin's arrival; the frame banks have
+a read and a write clock pin. Setup is the worst path into the macro's data inputs at SS and
+hold the worst at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 12 12 12 12
+
+   * - Macro
+     - Lead at FF, ps
+     - Setup, full-8
+     - Hold, full-8
+     - Setup, eco-5
+     - Hold, eco-5
+   * - accumulator.store.macro
+     - 58.8
+     - 376.1
+     - 32.8
+     - 356.9
+     - 40.5
+   * - frame[0] bank 0
+     - 52.9, 53.4
+     - 175.9
+     - 42.4
+     - 103.1
+     - 42.3
+   * - frame[0] bank 1
+     - 55.9, 56.5
+     - 155.3
+     - 37.6
+     - 107.3
+     - 37.6
+   * - frame[0] bank 2
+     - 56.8, 57.3
+     - 150.7
+     - 32.4
+     - 27.2
+     - 32.4
+   * - frame[0] bank 3
+     - 55.1, 55.0
+     - 179.2
+     - 35.7
+     - 98.4
+     - 38.2
+   * - frame[1] bank 0
+     - 51.9, 51.4
+     - 171.1
+     - 56.2
+     - 50.6
+     - 56.2
+   * - frame[1] bank 1
+     - 55.9, 55.4
+     - 148.6
+     - 54.8
+     - 44.5
+     - 54.8
+   * - frame[1] bank 2
+     - 56.7, 56.1
+     - 173.8
+     - 36.3
+     - 48.2
+     - 41.9
+   * - frame[1] bank 3
+     - 53.2, 53.7
+     - 290.8
+     - 47.9
+     - 216.7
+     - 47.9
+
+The eco-5 leads equal full-8's within 0.1 ps, since recovery leaves the clock tree alone. The
+lead costs the macros' inputs setup, and leakage recovery then spends most of what is left on
+the frame banks (frame[0] bank 2 at 27.2 ps), while no macro input needs a hold buffer.
+
 Scan chains by clock branch
 ---------------------------
 

@@ -156,7 +156,7 @@ sign-off's early checks on the placed DEF. The last line reads `N passed, N fail
 hand-off package, runs the project's own checks and then sign-off of both databases
 (`make signoff SIGNOFF_FLAGS=--release` for a release). It takes about 25 minutes on 15 cores. Other targets: `synth`, `floorplan`, `pdn`, `place`, `cts`,
 `route`, `eco`, `finish`, `gds`, `views`, `leakage`, `eco-gds`, `eco-views`, `handoff`,
-`picture`, `reports` (hold buffers, clock tree and closure), `figures` (the release figures,
+`picture`, `reports` (hold buffers, clock tree and closure), `macro-lead`, `figures` (the release figures,
 after `make signoff`) and `own-checks`. Build results go
 to `build/`.
 

@@ -24,6 +24,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 STAGE_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS)
 
 include flow/backend.mk
+include eco/eco.mk
 include flow/reports.mk
 include flow/handoff.mk
 include checks/checks.mk
@@ -139,12 +140,14 @@ ci:
 	bash checks/ci.sh
 
 # whole sign-off: the sign-off command and the project's own checks
-signoff: gds views eco-gds eco-views handoff
+signoff: gds views eco-gds eco-views base-manifest eco-src eco-synth meco-gds meco-views handoff
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) check-vt VT_DESIGN=$(ECO_RESULTS)/8_leakage.def VT_FLAGS=--eco VT_REPORT=$(REPORTS)/vt_mix_eco.rpt || status=1; \
+	$(MAKE) -k meco-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(MECO).toml --out build/signoff/$(MECO) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 

@@ -193,12 +193,20 @@ Result
    * - 59
      - ABORT
      - The estimate was aborted
-   * - 15:10, 31:25, 55:54, 63:60
+   * - 60
+     - SLIP
+     - Warning: the time alignment of the two streams changed within the estimate
+   * - 15:10, 31:25, 55:54, 63:61
      - 
      - 0
 
-With an error flag (MISALIGN, TIMEOUT, ABORT) or NO_SIGNAL, every other field is 0. Each
-estimate ends with exactly one est_valid, unless a core reset cuts it short.
+With an error flag (MISALIGN, TIMEOUT, ABORT) or NO_SIGNAL, every other field is 0, SLIP
+included. SLIP is a field like DELAY: it is set only on an estimate that ran to its end, and
+the other fields keep their values. Each estimate ends with exactly one est_valid, unless a
+core reset cuts it short.
+
+SLIP comes with release 1.2. The databases of release 1.1 (valongo_ede and
+valongo_ede_eco) lack it, and bit 60 is always 0 there.
 
 Registers
 ---------
@@ -296,7 +304,7 @@ whatever the strobes are. Bits that the table does not list read 0.
      - 31:0
      - RO
      - 0
-     - est_data[63:32], as latched by the last RESULT_LO read
+     - est_data[63:32], as latched by the last RESULT_LO read. Bit 28 is SLIP.
    * - 0x030
      - WIN_ADDR
      - 9:0 INDEX, 13:12 SEL
@@ -368,7 +376,39 @@ Two checks run during a capture:
 Note that the misalignment check tolerates a slip of one sample. A receive stream that
 misses one sample slot in a capture, while the transmit stream does not, shifts the rest
 of its frame by one position without an error. A second slip, or any transmit slip after
-transmit sample 0 that leaves the receive stream ahead, is flagged.
+transmit sample 0 that leaves the receive stream ahead, is flagged. The alignment check
+below reports the tolerated slip.
+
+Stream alignment
+~~~~~~~~~~~~~~~~
+
+The alignment of receive sample n is the number of clk cycles from the cycle in which
+transmit sample n is taken to the cycle in which receive sample n is taken. It is 0 when
+both are taken in the same cycle, 1 when the receive sample comes one cycle later, and 2
+for two cycles or more, which are not told apart. The reference is the alignment of receive
+sample 0 of capture 0. SLIP is set in the result when any later receive sample of any
+capture of the estimate has another alignment. The check looks at every receive sample that
+a capture takes, up to receive sample 1,023 of the last capture.
+
+With both streams valid in every cycle, a receive slot lost at sample 1, 512 or 1,023 gives
+SLIP, because the samples from there on have alignment 1 against a reference of 0. A
+transmit slot lost while the receive stream lags by one cycle gives SLIP, since the
+alignment falls from 1 to 0. A receive slot lost at sample 0 of capture 1 or a later one
+gives SLIP too, because capture 0 set the reference. Streams with a constant alignment do
+not give SLIP. Examples are a receive stream that is one cycle behind throughout, and
+transmit samples in even cycles with receive samples in odd ones.
+
+Note that in a one-capture estimate a lost receive sample 0 can't be told apart from a
+receive stream that lags by one cycle, so it gives no SLIP.
+
+The alignment state is cleared in every clk cycle in which the core is idle, and START
+leaves it cleared until receive sample 0 of capture 0. So every estimate is judged on its
+own samples alone, also when its START comes in the first cycle after the previous
+est_valid. A core reset clears the state with the rest of the core, and the estimate it cuts
+short gives no result. A configuration reset or CTRL.ABORT ends a running estimate with
+ABORT, and SLIP 0. A START that is dropped, while an estimate is pending or during a core
+reset, leaves the state of the pending estimate as it is. SLIP is 0 whenever MISALIGN,
+TIMEOUT, ABORT or NO_SIGNAL is set, even after a slip.
 
 An estimate that fails a check ends with its flag on the result bus. If both checks fail in
 the same cycle, both flags are set. A CTRL.ABORT write, or a configuration reset, ends a

@@ -1,0 +1,2 @@
+01000000
+00000000

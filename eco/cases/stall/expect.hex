@@ -1,0 +1,2 @@
+04000000
+00000000

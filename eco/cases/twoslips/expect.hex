@@ -1,0 +1,2 @@
+02000000
+00000000

@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--inputs", nargs="+", required=True, help="paths the database and its views are built from")
     parser.add_argument("--committed", nargs="+", required=True, help="names of the files kept in the repository")
+    parser.add_argument("--heading", help="first line, in place of the hand-off's")
     arguments = parser.parse_args()
 
     # The commit names the database only while its inputs are as committed.
@@ -36,8 +37,9 @@ def main():
     if not os.path.exists(arguments.database):
         sys.exit(f"no database {arguments.database}")
 
+    views = any(path.endswith(".lef") for path in arguments.files)
     lines = [
-        f"{arguments.design} hand-off, written by make handoff",
+        arguments.heading or f"{arguments.design} hand-off, written by make handoff",
         "",
         f"database  {arguments.database}",
         f"run       {arguments.run}",
@@ -48,12 +50,17 @@ def main():
         *[f"  {path}" for path in arguments.inputs],
         "A commit of the hand-off files alone leaves it unchanged.",
         "",
-        "The LEF, the Liberty models and the SDC have a first line of their own in place of the",
-        "writer's, which names the router and its version. The SDC also leaves out the list of",
-        "the kit's Liberty files that the ECO session read, and the library name in each",
-        "set_driving_cell, which is the slow corner's and would stop the file from being read at",
-        "another corner.",
-        "",
+    ]
+    if views:
+        lines += [
+            "The LEF, the Liberty models and the SDC have a first line of their own in place of the",
+            "writer's, which names the router and its version. The SDC also leaves out the list of",
+            "the kit's Liberty files that the ECO session read, and the library name in each",
+            "set_driving_cell, which is the slow corner's and would stop the file from being read at",
+            "another corner.",
+            "",
+        ]
+    lines += [
         "The checksums hold for this database. A rebuild of the database that changes it",
         "changes them too, and the committed copies must then be renewed.",
         "",

@@ -1,4 +1,5 @@
 include = ["signoff/valongo_ede.limits.toml", "signoff/block.toml"]
+design = "design.json"
 
 [files]
 synth = "build/valongo_ede/1_synth.v"

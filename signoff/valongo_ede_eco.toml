@@ -1,4 +1,5 @@
 include = ["signoff/valongo_ede.limits.toml", "signoff/block.toml"]
+design = "design.json"
 name = "valongo_ede_eco"
 
 [files]

@@ -12,27 +12,7 @@ start = "build/valongo_ede/7_final.def"
 keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "Leakage recovery only swaps low-Vt cells to their regular-Vt twins of the same footprint, in place, outside the clock tree."
 
-# hand-off views, committed and written again by make handoff
+# release 1.1's database, rebuilt as released: stream, netlist and parasitics
 [[rebuilt]]
-committed = "handoff/valongo_ede.lef"
-built = "build/handoff/valongo_ede.lef"
-
-[[rebuilt]]
-committed = "handoff/valongo_ede_ss.lib"
-built = "build/handoff/valongo_ede_ss.lib"
-
-[[rebuilt]]
-committed = "handoff/valongo_ede_ff.lib"
-built = "build/handoff/valongo_ede_ff.lib"
-
-[[rebuilt]]
-committed = "handoff/valongo_ede.sdc"
-built = "build/handoff/valongo_ede.sdc"
-
-[[rebuilt]]
-committed = "handoff/vt_mix.rpt"
-built = "build/handoff/vt_mix.rpt"
-
-[[rebuilt]]
-committed = "handoff/manifest.txt"
-built = "build/handoff/manifest.txt"
+committed = "handoff/release-1.1/valongo_ede_eco_manifest.txt"
+built = "build/valongo_ede_eco/manifest.txt"

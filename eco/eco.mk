@@ -66,7 +66,7 @@ $(MECO_RESULTS)/9_meco.odb: $(STAMPS)/meco | $(MECO_REPORTS) $(MECO_LOGS)
 	$(MECO_ENV) $(PNR) $(PNR_FLAGS) flow/meco.tcl 2>&1 | tee $(MECO_LOGS)/9_meco_edit.log
 	$(MECO_ENV) $(PNR) $(PNR_FLAGS) flow/meco_route.tcl 2>&1 | tee $(MECO_LOGS)/9_meco_route.log
 	$(PYTHON) flow/meco_splice.py --edited $(MECO_RESULTS)/9_meco_edit.def --routed $(MECO_RESULTS)/9_meco_scratch.def \
-	  --nets $(MECO_RESULTS)/9_meco.nets --out $(MECO_RESULTS)/9_meco.def
+	  --nets $(MECO_RESULTS)/9_meco.nets --pins $(MECO_RESULTS)/9_meco.pins --out $(MECO_RESULTS)/9_meco.def
 	$(MECO_ENV) $(PNR) $(PNR_FLAGS) flow/meco_final.tcl 2>&1 | tee $(MECO_LOGS)/9_meco_final.log
 	grep -q 'router violations 0  antenna violations 0  wiring faults 0' $(MECO_REPORTS)/9_meco.summary.rpt
 

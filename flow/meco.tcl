@@ -108,5 +108,13 @@ foreach name $touched {
 close $out
 puts "nets of the change: [llength $touched]"
 
+# The DEF lists the pins by name, so their order in the database is kept
+# apart, for the abstract to list them as before.
+set out [open $meco_results/9_meco.pins w]
+foreach bterm [$block getBTerms] {
+  puts $out [$bterm getName]
+}
+close $out
+
 write_db $meco_results/9_meco_edit.odb
 write_def $meco_results/9_meco_edit.def

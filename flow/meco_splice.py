@@ -19,6 +19,20 @@ def net_entries(lines):
     return start, end, entries, order
 
 
+def pin_entries(lines):
+    start = lines.index(next(line for line in lines if line.startswith("PINS ")))
+    end = lines.index("END PINS", start)
+    entries = {}
+    current = None
+    for number in range(start + 1, end):
+        line = lines[number]
+        if line.startswith("    - "):
+            current = line.split()[1].replace("\\", "")
+            entries[current] = []
+        entries[current].append(line)
+    return start, end, entries
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--edited", required=True)
@@ -26,6 +40,7 @@ def main():
     parser.add_argument("--nets", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--rule", default="meco_spacing")
+    parser.add_argument("--pins", required=True, help="pin names in the order of the start database")
     args = parser.parse_args()
 
     edited = open(args.edited).read().split("\n")
@@ -46,8 +61,16 @@ def main():
 
     # every other net keeps its lines exactly
     body = [line for name in order for line in entries[name]]
+    spliced = edited[:start + 1] + body + edited[end:]
+
+    # pins in the order of the start database, which a reader keeps
+    pins_start, pins_end, pins = pin_entries(spliced)
+    names = open(args.pins).read().split()
+    if sorted(names) != sorted(pins):
+        sys.exit("pins of the DEF differ from the database's")
+    spliced = spliced[:pins_start + 1] + [line for name in names for line in pins[name]] + spliced[pins_end:]
     with open(args.out, "w") as out:
-        out.write("\n".join(edited[:start + 1] + body + edited[end:]))
+        out.write("\n".join(spliced))
     print("spliced %d nets of %d" % (len(change), len(order)))
 
 

@@ -1,4 +1,4 @@
-# written by make handoff from the leakage-recovery database, see manifest.txt
+# written by make handoff from the database of the metal-only change, see manifest.txt
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

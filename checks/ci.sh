@@ -23,6 +23,9 @@ step() {
 step model make model-test
 step cases make cases-check
 step bench make signoff-bench
+step eco-model make eco-model-test
+step eco-cases make eco-cases-check
+step eco-bench make eco-bench
 step place make place
 step floorplan make check-floorplan
 step equivalence make equiv-place

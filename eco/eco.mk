@@ -57,7 +57,7 @@ MECO_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(MECO_REPORTS) START_DIR=$(ECO_RE
 MECO_VIEWS := $(MECO_RESULTS)/views
 MECO_SCRIPTS := flow/meco_common.tcl flow/meco.tcl flow/meco_route.tcl flow/meco_splice.py flow/meco_final.tcl eco/slip_map.tcl
 
-.PHONY: meco meco-gds meco-views
+.PHONY: meco meco-gds meco-views meco-report meco-picture
 
 $(STAMPS)/meco: FORCE | $(ECO_RESULTS)/8_leakage.odb
 	@$(PYTHON) flow/stamp.py $@ $(STAMPS)/leakage $(MECO_SCRIPTS) $(BACKEND_COMMON) $(CONSTRAINTS)
@@ -120,3 +120,21 @@ meco-checks: $(MECO_RESULTS)/9_meco.v $(MECO_RESULTS)/9_meco.def $(MECO_RESULTS)
 	$(MAKE) check-vt VT_DESIGN=$(MECO_RESULTS)/9_meco.def VT_FLAGS=--eco VT_REPORT=$(MECO_REPORTS)/vt_mix.rpt || status=1; \
 	$(MAKE) check-clocks CLOCK_DEF=$(MECO_RESULTS)/9_meco.def CLOCK_SPEF=$(MECO_RESULTS)/9_meco.spef REPORTS=$(MECO_REPORTS) LOGS=$(MECO_LOGS) || status=1; \
 	exit $$status
+
+# spare cells, nets and masks of the change
+$(MECO_REPORTS)/9_meco.change.rpt: $(MECO_RESULTS)/9_meco.def $(ECO_RESULTS)/8_leakage.def flow/meco_report.py eco/slip_map.tcl
+	$(PYTHON) flow/meco_report.py --before $(ECO_RESULTS)/8_leakage.def --after $(MECO_RESULTS)/9_meco.def \
+	  --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --map eco/slip_map.tcl --report $@
+
+meco-report: $(MECO_REPORTS)/9_meco.change.rpt
+
+# picture of the change: its spare cells and wiring over the placement
+MECO_WINDOW := 0 25 70.308 230
+
+build/pictures/$(MECO).png: $(MECO_RESULTS)/9_meco.def flow/meco_picture.py flow/unit_picture.py eco/slip_map.tcl
+	mkdir -p $(dir $@)
+	cd flow && $(KLAYOUT_PYTHON) meco_picture.py --def $(abspath $<) --lef $(GDS_LEFS) --nets $(abspath $(MECO_RESULTS)/9_meco.nets) \
+	  --map $(abspath eco/slip_map.tcl) --window $(MECO_WINDOW) --title "$(MECO)" --resolution 0.15 --out $(abspath $@)
+	test -s $@
+
+meco-picture: doc/$(MECO).png

@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before design work by reading it against the specification, working
 concrete cases through it: ordinary operation, limits, errors and mode changes, and the
 budgets. Rows DR-1 to DR-16 come from that review. Rows DR-17 to DR-21 come from a second
-reading of the plan. Each row gives the failing case, its severity, the fix that is now part
+reading of the plan. Rows DR-22 to DR-26 come from a review of the plan of release 1.2, the
+SLIP flag carried into release 1.1's layout as a metal-only change. Each row gives the failing case, its severity, the fix that is now part
 of the design, and the test or run that covers it. Test names are runs of the top-level
-testbench (``+test=NAME``) and cases under ``tests/cases``.
+testbench (``+test=NAME``) and cases under ``tests/cases``. The ``slip`` run and the cases
+under ``eco/cases`` belong to the patched testbench of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -40,10 +42,12 @@ testbench (``+test=NAME``) and cases under ``tests/cases``.
      - A stall on one stream misaligns the frames or hangs the estimate.
      - serious
      - Misalignment and stream timeout end the estimate with an error flag. Software can
-       abort. A slip of one sample on the receive stream stays within the misalignment
-       rule and is not flagged, so the gap at sample 512 still shifts half of the receive
-       frame. This case remains open.
-     - ``streams`` run (cases ``gaps``, ``stuck``), ``abort`` run
+       abort. A slip of one sample stays within the misalignment rule, and from release 1.2
+       sets the SLIP warning: any receive sample whose alignment differs from that of
+       receive sample 0 of capture 0 sets it. Closed in release 1.2. Release 1.1's
+       databases lack SLIP.
+     - ``streams`` run (cases ``gaps``, ``stuck``), ``abort`` run, ``slip`` run (cases
+       ``rx512``, ``rx1``, ``rx1023``, ``txhole``, ``capture4``)
    * - DR-5
      - Flip-flops behind closed clock gates keep a random state through reset and a
        random write enable overwrites a frame.
@@ -157,3 +161,43 @@ testbench (``+test=NAME``) and cases under ``tests/cases``.
      - The register file keeps a pending bit from the start to the result. A core reset
        while it is set clears it and sets the LOST flag, which raises the interrupt.
      - ``core_reset`` run
+   * - DR-22
+     - A rule that takes alignment 0 as right flags streams whose alignment is constant but
+       not 0: a receive stream one cycle behind throughout, and transmit samples in even
+       cycles with receive samples in odd ones (DR-18).
+     - serious
+     - SLIP compares every receive sample with the alignment of receive sample 0 of capture
+       0, and alignments of 2 cycles and more count as one.
+     - ``slip`` run (cases ``lag1``, ``lag3``, ``evenodd``), model tests
+   * - DR-23
+     - A reference taken again in every capture misses a receive slot lost at sample 0 of
+       capture 1 or later, which shifts that capture against the others.
+     - serious
+     - The reference is kept from capture 0 until the core is idle again. In a one-capture
+       estimate a lost sample 0 can't be told from a lagging stream, as the interface
+       states.
+     - ``slip`` run (cases ``capture2``, ``rx0``), fault ``reference_every_capture``
+   * - DR-24
+     - SLIP kept beside an error flag would give software a warning on a result whose other
+       fields are 0.
+     - minor
+     - SLIP is a field like DELAY, 0 whenever MISALIGN, TIMEOUT, ABORT or NO_SIGNAL is set.
+     - ``slip`` run (cases ``twoslips``, ``stall``, ``quiet``, ABORT and reset sequences),
+       fault ``slip_beside_errors``
+   * - DR-25
+     - Incremental routing of the change also moves neighbouring wires and clock trunks,
+       and release 1.1's hold at FF has 11.9 ps against a margin of 10 ps.
+     - serious
+     - Only the nets of the change are routed, in a session in which every other net is
+       special wiring, and spliced back. The new registers hang on clk leaves whose sinks
+       have 20 ps of hold or more. Sign-off's frozen check holds the base layers and M6 to
+       M9.
+     - Sign-off frozen and slack checks of ``valongo_ede_meco``, clock arrival and hold on
+       the touched leaves before and after (``9_meco.leaves_*.rpt``)
+   * - DR-26
+     - Sign-off's mutant draw covers the whole RTL and seldom lands on the few new lines, so
+       a broken SLIP could pass.
+     - minor
+     - Five faults of the new logic stand in ``valongo_ede_meco`` as patches on the patched
+       copy, each of which must fail the testbench.
+     - Sign-off faults check of ``valongo_ede_meco``, coverage of the new lines

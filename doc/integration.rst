@@ -7,11 +7,16 @@ and drives its own echo canceller's window logic. Both take the SoC's clocks, re
 register bus and test controls. What the ports and registers do is specified in Interface. This
 document gives what the SoC's floorplan, clock trees, timing, test and power grid need.
 
-The views of release 1.1 are handed off from the leakage-recovery database (run eco-5). It keeps
-the logic, placement, clock tree, pins and outline of the frozen database (run full-8) and
-differs from it only in the threshold voltage of 11,098 cells. Release 1.1 is a respin of
-the base layers of release 1.0 with the same RTL, outline and pins. Every figure below names the
-run that gave it.
+The views of release 1.2 are handed off from the database of its metal-only change (run
+meco-1), which adds the SLIP warning (Interface, section Stream alignment) to release 1.1 on 22
+of its spare cells. Its base layers are those of release 1.1's leakage-recovery database (run
+eco-5) and only M1 to M5 and the vias V1 to V4 changed (see Metal-only change of release 1.2).
+The LEF is that of release 1.1. The eco-5 database keeps the logic, placement, clock tree, pins
+and outline of the frozen database (run full-8) and differs from it only in the threshold
+voltage of 11,098 cells. Release 1.1 is a respin of the base layers of release 1.0 with the
+same RTL, outline and pins. Figures of the layout below come from eco-5 or full-8 where they
+name them, and hold for meco-1 within the changes given under Metal-only change of release
+1.2.
 
 Abstract
 --------
@@ -419,7 +424,8 @@ Scan
 
 Every flip-flop but the two asynchronously cleared stages of each reset synchronizer is a muxed
 scan flip-flop, 7,209 in all, besides the 39 spare scan flip-flops, which are on no chain (see
-Spare cells). They form 16 chains, each on one clock and each between its own pair of pins on
+Spare cells). Five of the spare flip-flops hold SLIP's state in release 1.2 and stay off the
+chains too (see Metal-only change of release 1.2). They form 16 chains, each on one clock and each between its own pair of pins on
 the west edge (flow/scan_stitch.tcl, build/valongo_ede/reports/scan_chains.rpt, run full-8,
 unchanged in eco-5).
 
@@ -752,6 +758,69 @@ flow/spare_table.py build/valongo_ede/7_final.def``).
 Cells of each group: aoi21 (AOI21x1_ASAP7_75t_R), aoi22 (AOI22x1_ASAP7_75t_R), buf2 (BUFx2_ASAP7_75t_R), buf4 (BUFx4_ASAP7_75t_R), inv1 (INVx1_ASAP7_75t_R), inv2 (INVx2_ASAP7_75t_R), mux2 (AO22x1_ASAP7_75t_R), nand2 (NAND2x1_ASAP7_75t_R), nor2 (NOR2x1_ASAP7_75t_R), oai21 (OAI21x1_ASAP7_75t_R), oai22 (OAI22x1_ASAP7_75t_R), sdff (SDFHx1_ASAP7_75t_R), tielo (TIELOx1_ASAP7_75t_R), xor2 (XOR2x1_ASAP7_75t_R).
 
 
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 adds SLIP in metal on release 1.1's spare cells (flow/meco.tcl with the table
+eco/slip_map.tcl, run meco-1, ``make meco-report`` writes
+build/valongo_ede_meco/reports/9_meco.change.rpt). No cell is added, removed, moved or
+resized, and the fill and supply wiring are unchanged. Five registers and 17 gates are taken
+from five groups next to the capture and sequencer logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 48
+
+   * - Group
+     - Cells used
+     - Function
+   * - spare_g05
+     - sdff, buf4
+     - frame_capture.tx_took (transmit sample taken in the last cycle), and its drive to g18
+   * - spare_g15
+     - sdff
+     - frame_capture.reference[1]
+   * - spare_g18
+     - sdff, inv1, inv2, aoi21, mux2, aoi22, nand2, xor2, nor2
+     - frame_capture.have_reference and its next state, the receive take inverted, the
+       far bit of the alignment, the next state of reference[1], and the compare of both
+       alignment bits
+   * - spare_g21
+     - sdff, aoi21, aoi22, mux2, nand2, nor2, xor2
+     - frame_capture.slip and its next state, the next state of reference[0], and the compare
+       of the near alignment bit
+   * - spare_g24
+     - sdff, nor2, mux2
+     - frame_capture.reference[0], and SLIP into the result register (bit 60)
+
+Of the 507 spare logic cells, 485 are left: all 13 in each of the 34 untouched groups, and 11 in
+spare_g05, 12 in spare_g15, 4 in spare_g18 (buf2, buf4, oai21, oai22), 6 in spare_g21 (buf2,
+buf4, inv1, inv2, oai21, oai22) and 10 in spare_g24. Every input of a used cell was taken off
+its group's tie cell. The 39 tie cells stay.
+
+The change taps existing nets where they are routed on M5 and below, with the most setup slack
+of the copies that synthesis left: the transmit take (net1644), the receive take (net1706), the
+transmit lead (tx_ahead's output and its inverse), the core's busy state, the normal end of an
+estimate (the sequencer's FINE state with the fine unit's done) and the synchronized core reset.
+Each new register hangs on a leaf of clk next to its group (clknet_leaf_35, 6, 14 and 21), whose
+sinks had 20 ps of hold or more at FF. The registers have no reset pin, so their clear is part
+of their next-state logic.
+
+Only the 39 nets whose pins changed were routed: the 22 new nets, 12 tapped or touched signal
+and clock nets, and the tie nets of the five groups. The router saw every other net as fixed
+special wiring, and routed the change on M2 to M5 at twice the usual spacing. The masks that
+change are M1 to M5 and V1 to V4. The base layers, M6 to M9 and V5 to V8 are unchanged, as
+sign-off's frozen check of valongo_ede_meco confirms. The clock arrival at the 93 sinks of the
+four touched leaves moved by -0.1 to +3.4 ps at SS and -0.1 to +2.1 ps at FF, and their worst
+hold slack at FF fell by at most 4 ps, to 24.2 ps or more
+(build/valongo_ede_meco/reports/9_meco.leaves_before.rpt and 9_meco.leaves_after.rpt).
+
+The five new registers stay off the scan chains. Joining them would change the length and
+inversion of two chains and the shift patterns that the SoC's test program holds for release
+1.1, for five registers that hold only a warning. Stuck-at faults in the new logic are
+therefore not covered by scan test. The scan enable and scan input of
+each stays on its tie cell, so in shift mode they take their functional next state.
+
 Power
 -----
 
@@ -854,7 +923,8 @@ The views and the sign-off figures do not model the following:
 Hand-off files
 --------------
 
-The hand-off set is built by ``make handoff`` from the ECO database of run eco-5. The text
+The hand-off set is built by ``make handoff`` from the database of the metal-only change, run
+meco-1. The text
 views are committed under handoff/. Its manifest (manifest.txt) names the database, the run and
 the commit of the inputs, and gives the size and SHA-256 checksum of every file, including the
 files that are not committed.
@@ -895,4 +965,6 @@ files that are not committed.
      - yes
 
 The netlist, SPEF and SDC serve to time the block flat within the SoC. The checksums hold for the
-eco-5 database only, so a rebuild that changes it calls for a new set.
+meco-1 database only, so a rebuild that changes it calls for a new set. Release 1.1's eco-5
+database, from which meco-1 starts, has a manifest of its stream, netlist and parasitics of its
+own (handoff/release-1.1/valongo_ede_eco_manifest.txt), which equals the release 1.1 hand-off.

@@ -576,7 +576,35 @@ moves and no wire changes. The swaps on every path that then falls under 15 ps o
 slack are taken back, most critical paths first, until every path meets it. Clock-tree cells
 keep their flavour, so the tree's insertion delay and skew stay as signed off. The result
 has its own sign-off configuration (valongo_ede_eco), which holds the frozen layout's logic,
-placement, clock tree, pins and outline. The hand-off views are written from it.
+placement, clock tree, pins and outline. Release 1.1's hand-off views were written from it.
+
+Functional change in metal
+--------------------------
+
+Release 1.2 adds the SLIP warning (DR-4). A functional change after the base layers exist is
+made as follows. The RTL, testbench and model of release 1.1 stay as they are, so that make
+rebuilds release 1.1's databases, and the change is a patch (eco/slip.patch) that make applies
+to a copy under build/valongo_ede_meco/src. The patched RTL is synthesized, and its netlist is
+the equivalence reference of the changed layout. The copy's testbench adds the run ``slip``,
+whose cases the patched model writes under eco/cases.
+
+In the RTL the change is five registers in the capture unit (the transmit take of the last
+cycle, a reference-taken bit, two reference bits and SLIP) and one bit of the sequencer's
+result. Synthesis of the patched RTL gives 7,218 registers against release 1.1's
+7,213, and 46,180 cells against 46,064. The capture unit grows from 716 to 719 cells and the
+sequencer from 660 to 674, and the other units move by up to 150 cells, because synthesis
+restructures the whole netlist (build/valongo_ede_meco/1_synth.units.rpt). The layout
+carries the change on 17 spare gates and 5 spare scan flip-flops, with taps on eight existing
+nets (Integration, Metal-only change of release 1.2).
+
+The metal-only stage (make meco) edits the leakage-recovery database of release 1.1 in four
+steps: the spare cells' pins are moved onto the nets of the change; every other net is made
+special wiring in a scratch session, so that the router can move none of them; the nets of the
+change are routed on M2 to M5 at twice the usual spacing; and their wiring is spliced into the
+edited DEF. The last step extracts, times and checks the result. Hold and setup are repaired,
+where needed, only with spare buffers and wiring. valongo_ede_meco signs the database off
+against the patched RTL and testbench, with a frozen table on release 1.1's base layers and on
+M6 to M9, and the hand-off views are written from it.
 
 Verification
 ------------

@@ -211,9 +211,20 @@ in the last column.
      - 7,381
      - `Release 1.1 <release-1.1.rst>`_
 
+   * - meco-1
+     - 88f454f
+     - metal-only change, sign-off, PASS but record (no row yet), views committed
+     - +16.5
+     - 0.0
+     - +11.9
+     - 0
+     - 0
+     - 7,381
+     - `Metal-only change for SLIP <meco-1.rst>`_
+
 From full-1 on, slack is sign-off's (setup at SS, hold at FF, func mode) except where the row
 says flow. Overflow counts global-route overflow, and DRC the sign-off deck's markers.
 
 Other records: `Mutants <mutants.rst>`_, `Hold buffers <hold-buffers.rst>`_, `Closure <closure.rst>`_,
 `Hand-off package <handoff.rst>`_, `Release 1.0 <release-1.0.rst>`_, `Baseline of release 1.0
-<baseline-1.0.rst>`_, `Respin of the base layers for release 1.1 <respin-1.1.rst>`_, `Release 1.1 <release-1.1.rst>`_.
+<baseline-1.0.rst>`_, `Respin of the base layers for release 1.1 <respin-1.1.rst>`_, `Release 1.1 <release-1.1.rst>`_, `Metal-only change for SLIP <meco-1.rst>`_, `Release 1.2 <release-1.2.rst>`_.

@@ -1,6 +1,18 @@
 Closure
 =======
 
+Release 1.2
+-----------
+
+The metal-only change of release 1.2 (run meco-1) signs off with the figures of the database
+it starts from: setup +16.5 ps at SS and hold +11.9 ps at FF in func mode, +890.6 ps and
++11.9 ps in shift mode, as on eco-5. The worst paths are those of eco-5. The paths into the five
+new registers keep at least 96 ps of setup at SS and 56.6 ps of hold at FF in the flow's own
+timing (build/valongo_ede_meco/reports/9_meco.change_paths.rpt), and the sinks of the four
+touched clock leaves keep 24.2 ps of hold or more. ``make closure`` was not run on meco-1.
+runs/meco-1.rst gives the maps that led there, among them one that cost a sequencer adder path
+10.6 ps through the coupling of a new wire, which twice the usual spacing removed.
+
 Release 1.1
 -----------
 

@@ -282,3 +282,19 @@ Open items
   the top can read it only with the block's netlist.
 - A commit that changes an input of the database changes the manifest's commit. The committed
   copies must then be renewed with ``make handoff-update`` once the database is rebuilt.
+
+Release 1.2
+-----------
+
+From release 1.2 the hand-off comes from the database of the metal-only change (run meco-1),
+and its manifest lists the change's scripts among the inputs. The LEF of meco-1 first put VDD
+and VSS ahead of the signal pins, because the spliced DEF lists pins by name and the reader
+makes them in that order. The splice now keeps the start database's pin order, and the LEF
+equals release 1.1's but for its first line, which names the database. The Liberty models and
+the SDC differ from release 1.1's: the port budgets take the register nearest the mean clock
+arrival as reference, and the mean moved with the five new registers on clk. Sign-off of
+valongo_ede_meco compared the six committed files with the rebuilt ones (rebuilt, 6 of 6).
+
+valongo_ede_eco now checks release 1.1's eco-5 database itself, through a manifest of its
+stream, netlist and parasitics (handoff/release-1.1/valongo_ede_eco_manifest.txt, ``make
+base-manifest``). Its checksums equal those of the release 1.1 hand-off.

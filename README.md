@@ -16,6 +16,64 @@ accumulator above them. The receive stream and result pins are on the north edge
 stream pins on the south edge, and the AXI4-Lite, clock, reset, timestamp and scan pins on the
 west edge.
 
+## Release 1.2
+
+Release 1.2 adds the SLIP warning, result bit 60 and bit 28 of RESULT_HI, which reports that
+the time alignment of the two streams changed within an estimate (doc/interface.rst, Stream
+alignment). It closes DR-4. The change is carried into release 1.1's layout in metal alone, on
+22 of its spare cells, with every base layer, M6 to M9 and the fill unchanged. rtl/, tb/ and
+model/ still build release 1.1, and the change stands in eco/slip.patch, which make applies to a
+copy. Three databases give SIGNOFF PASS: `valongo_ede` (run full-8) and `valongo_ede_eco` (run
+eco-5) against the RTL and locked testbench of release 1.1, with eco-5 rebuilt as released, and
+`valongo_ede_meco` (run meco-1), the metal-only change, against the patched RTL and testbench.
+The hand-off views come from meco-1. [runs/meco-1.rst](runs/meco-1.rst) records the change,
+[runs/release-1.2.rst](runs/release-1.2.rst) the release run, and
+[doc/valongo_ede_meco.png](doc/valongo_ede_meco.png) shows the spare cells used and the new
+wiring (`make meco-picture`).
+
+Release 1.1 against 1.2. Release 1.1's figures are from sign-off of eco-5 (layout inputs at
+commit c87367b), release 1.2's from sign-off of meco-1 (layout inputs at commit 88f454f;
+the sign-off run at commit d6c2fc9; the release run of runs/release-1.2.rst gives the same).
+
+| Figure | Target for 1.2 | Release 1.1 (eco-5) | Release 1.2 (meco-1) |
+| --- | --- | --- | --- |
+| Spare cells used | on the spares that are there | none | 22 in groups 5, 15, 18, 21 and 24: 5 SDFHx1, 16 gates, 1 BUFx4 |
+| Spare cells left | | 507 and 39 tie cells | 485 and 39 tie cells |
+| Cells added, removed, moved or resized | none | | none (sign-off frozen check) |
+| Nets routed again | only those of the change | | 39: 22 new, 8 tapped, 4 clock leaves, 5 tie nets |
+| Layers changed | base layers, M8 and M9 unchanged | | M1 to M5 and V1 to V4; M6 to M9 and V5 to V8 unchanged |
+| Setup at SS, func | at least +10 ps | +16.5 ps | +16.5 ps |
+| Hold at FF, func | at least +10 ps | +11.9 ps | +11.9 ps |
+| Setup at SS, shift (the rst_n recovery check) | >= 0 | +890.6 ps | +890.6 ps |
+| Hold at FF, shift | at least +10 ps | +11.9 ps | +11.9 ps |
+| Clock arrival at the sinks of the touched leaves | | | -0.1 to +3.4 ps at SS, -0.1 to +2.1 ps at FF |
+| Power at TT on the workload | at most 1% over 30.916 mW | 30.916 mW | 30.927 mW (+0.04%) |
+| Cell leakage at TT, sum of Liberty leakage, and timer | | 18.05 uW, 11.52 uW | 18.05 uW, 11.52 uW |
+| Vt mix (RVT, LVT, SLVT) | | 89.3%, 10.7%, 0% | 89.3%, 10.7%, 0% |
+| Wire length | | 387,269 um | 388,106 um |
+| Testbench runs | | 11 | 12 (the `slip` run: 13 cases, and SLIP beside ABORT, resets, dropped STARTs and back-to-back estimates) |
+| Model tests | | 35 | 49 |
+| Coverage, lines and branches | 90% | 99.6%, 97.6% | 99.6%, 97.6%; every new line and branch reached |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| Faults of the new logic caught | every one | | 5 of 5 |
+| Equivalence of the layout with the synthesized RTL | pass | pass | pass, against the patched RTL's netlist |
+| Outline, pins, LEF | unchanged | 70.308 x 351.540 um | unchanged, LEF equal but for its first line |
+| Estimate time, four captures | 16,000 cycles, unchanged | 14,638 cycles | 14,638 cycles |
+| DR-4 | closed | partly open | closed, DR-22 to DR-26 closed |
+
+Worth knowing in release 1.2:
+
+- Release 1.1's databases lack SLIP, and bit 60 is always 0 there.
+- The five new registers stay off the scan chains, so the chains and their patterns are those of
+  release 1.1, and stuck-at faults in the new logic are not covered by scan test
+  (doc/integration.rst, Metal-only change of release 1.2).
+- In a one-capture estimate a lost receive sample 0 can't be told from a receive stream that
+  lags by one cycle, and gives no SLIP.
+- The capture unit's synthesized netlist is the reference for equivalence only. The layout
+  keeps release 1.1's netlist with the change added in spare cells.
+- The new registers and taps were found and mapped by hand (eco/slip_map.tcl), checked
+  exhaustively against the RTL's next-state functions, then proved by sign-off's equivalence.
+
 ## Release 1.1
 
 Release 1.1 is a respin of the base layers of release 1.0, with the same RTL, outline, pins and
@@ -93,15 +151,15 @@ project's scripts run by `make signoff`.
   setup and hold on both databases; outline, pins and estimate cycles unchanged.
 - The testbench with its cell and macro models is the locked one.
 - The 21 faults found in the review of the plan (doc/design_review.rst) are fixed and covered,
-  except DR-4, below.
+  except DR-4, below, which release 1.2 closes with DR-22 to DR-26.
 - The hand-off package (`make handoff`), whose text views are committed under
   [handoff/](handoff/) and compared by sign-off with the ones it rebuilds.
 
 ### Open
 
-- DR-4 is partly open. The misalignment rule tolerates one sample of jitter between the two
-  streams, so a single lost receive sample shifts the rest of the receive frame by one sample
-  without a flag (Interface, section Operation).
+- DR-4 was partly open in release 1.1 and is closed in release 1.2. The misalignment rule
+  tolerates one sample of jitter between the two streams, so in release 1.1 a single lost
+  receive sample shifts the rest of the receive frame by one sample without a flag.
 - Hold at FF is +11.9 ps on both databases, 2.5 ps less than release 1.0 kept, though above the
   10 ps left for the SoC.
 - The static drop on VSS rose from 0.78% to 0.97%, at the cluster of clock cells at the root of
@@ -148,18 +206,21 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the reference model's tests, checks that the generated test cases are current, runs
-sign-off's lock, design, bench, coverage and mutant checks, builds the layout through placement,
+sign-off's lock, design, bench, coverage and mutant checks, applies the patch of release 1.2 to
+a copy and runs its model tests, the check of its cases and sign-off's design and bench checks
+on it, builds the layout through placement,
 checks the floorplan and scan targets, proves the placed netlist equal to the RTL and runs
 sign-off's early checks on the placed DEF. The last line reads `N passed, N failed`.
 
-`make signoff` rebuilds everything from the RTL to the GDS, the leakage-recovery ECO and the
-hand-off package, runs the project's own checks and then sign-off of both databases
-(`make signoff SIGNOFF_FLAGS=--release` for a release). It takes about 25 minutes on 15 cores. Other targets: `synth`, `floorplan`, `pdn`, `place`, `cts`,
+`make signoff` rebuilds everything from the RTL to the GDS, the leakage-recovery ECO, the
+metal-only change of release 1.2 and the hand-off package, runs the project's own checks and
+then sign-off of the three databases (`make signoff SIGNOFF_FLAGS=--release` for a release). Other targets: `synth`, `floorplan`, `pdn`, `place`, `cts`,
 `route`, `eco`, `finish`, `gds`, `views`, `leakage`, `eco-gds`, `eco-views`, `handoff`,
-`picture`, `reports` (hold buffers, clock tree and closure), `macro-lead`, `figures` (the release figures,
+`picture`, `eco-src` (the patched copy), `eco-synth`, `meco`, `meco-gds`, `meco-views`,
+`meco-report`, `meco-picture`, `base-manifest`, `reports` (hold buffers, clock tree and closure), `macro-lead`, `figures` (the release figures,
 after `make signoff`) and `own-checks`. Build results go
 to `build/`.
 
-`make handoff` writes the hand-off views of the ECO database (GDS, LEF, Liberty at SS and FF,
+`make handoff` writes the hand-off views of the metal-only database (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC, the Vt-mix report and a manifest) into `build/handoff/` and checks them.
 `make handoff-update` copies the text views into `handoff/`.

@@ -4,6 +4,7 @@ KIT_MODELS = $(sort $(wildcard $(STDCELL_MODELS)/asap7sc7p5t_*.v)) $(STDCELL_MOD
 MACRO_MODELS = $(sort $(wildcard tb/macros/*.sv))
 
 FOUR_STATE_NETLIST ?= $(RESULTS)/7_final.v
+FOUR_STATE_RTL ?= $(RTL)
 SCAN_NETLIST ?= $(RESULTS)/7_final.v
 SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
 VT_DESIGN ?= $(RESULTS)/7_final.def
@@ -14,6 +15,8 @@ OUTLINE ?= 70.308 351.540 65.988 347.220
 CLOCK_DEF ?= $(RESULTS)/7_final.def
 CLOCK_SPEF ?= $(RESULTS)/7_final.spef
 CLOCK_MODES ?= func shift
+CLOCK_REPORTS ?= $(REPORTS)
+CLOCK_LOGS ?= $(LOGS)
 CLOCK_SDC_DIR ?= constraints
 REGISTER_FILE ?= registers.*
 
@@ -30,7 +33,7 @@ own-checks: check-four-state check-scan check-vt check-utilization check-clocks
 check-four-state: $(FOUR_STATE_NETLIST)
 	@$(NETLIST_SIM_CHECK)
 	mkdir -p $(CHECKS_DIR)
-	printf '%s\n' $(RTL) $(wildcard tb/cells/*.sv) $(MACRO_MODELS) checks/four_state_tb.sv > $(CHECKS_DIR)/four_state_rtl.f
+	printf '%s\n' $(FOUR_STATE_RTL) $(wildcard tb/cells/*.sv) $(MACRO_MODELS) checks/four_state_tb.sv > $(CHECKS_DIR)/four_state_rtl.f
 	$(SIM) $(SIM_FLAGS) $(SIM_FILES_FLAG) $(CHECKS_DIR)/four_state_rtl.f $(SIM_TOP_FLAG) four_state_tb 2>&1 | tee $(CHECKS_DIR)/four_state_rtl.log
 	grep -q '^four-state check passed' $(CHECKS_DIR)/four_state_rtl.log
 	$(RVT_COPY) $< > $(CHECKS_DIR)/four_state_netlist.v
@@ -65,16 +68,16 @@ check-utilization: $(RESULTS)/2_floorplan.def $(FINAL_DEF)
 
 # clock insertion, matching and clock path slew
 check-clocks: $(CLOCK_DEF)
-	mkdir -p $(REPORTS) $(LOGS)
+	mkdir -p $(CLOCK_REPORTS) $(CLOCK_LOGS)
 	status=0; \
 	for corner in slow fast; do \
 	  for mode in $(CLOCK_MODES); do \
 	    name=clocks_$${corner}_$${mode}; \
-	    rm -f $(REPORTS)/$$name.rpt; \
+	    rm -f $(CLOCK_REPORTS)/$$name.rpt; \
 	    CORNER=$$corner MODE=$$mode SDC=$(CLOCK_SDC_DIR)/$$mode.sdc CLOCK_DEF=$< CLOCK_SPEF=$(CLOCK_SPEF) \
-	      REGISTER_FILE='$(REGISTER_FILE)' REPORT=$(REPORTS)/$$name.rpt \
-	      $(OPENROAD) -no_init -no_splash -exit -threads 4 checks/clocks.tcl > $(LOGS)/$$name.log 2>&1 || status=1; \
-	    if [ -s $(REPORTS)/$$name.rpt ]; then sed '/^Clock /,$$d' $(REPORTS)/$$name.rpt; else tail -5 $(LOGS)/$$name.log; fi; \
+	      REGISTER_FILE='$(REGISTER_FILE)' REPORT=$(CLOCK_REPORTS)/$$name.rpt \
+	      $(OPENROAD) -no_init -no_splash -exit -threads 4 checks/clocks.tcl > $(CLOCK_LOGS)/$$name.log 2>&1 || status=1; \
+	    if [ -s $(CLOCK_REPORTS)/$$name.rpt ]; then sed '/^Clock /,$$d' $(CLOCK_REPORTS)/$$name.rpt; else tail -5 $(CLOCK_LOGS)/$$name.log; fi; \
 	  done; \
 	done; \
 	exit $$status

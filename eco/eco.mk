@@ -109,16 +109,19 @@ $(MECO_VIEWS)/$(DESIGN).%: $(STAMPS)/meco_views
 meco-views: $(foreach file,.lef _ss.lib _ff.lib .gds .v .spef .sdc,$(MECO_VIEWS)/$(DESIGN)$(file))
 
 # own checks on the changed database
+# The patched RTL is named apart: a changed DESIGN_JSON or RTL would change
+# the stamp of synthesis and rebuild release 1.1's databases from it.
 MECO_CHECKS_DIR := build/checks/meco
+MECO_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 .PHONY: meco-checks
 
 meco-checks: $(MECO_RESULTS)/9_meco.v $(MECO_RESULTS)/9_meco.def $(MECO_RESULTS)/9_meco.spef
 	status=0; \
-	$(MAKE) check-four-state FOUR_STATE_NETLIST=$(MECO_RESULTS)/9_meco.v DESIGN_JSON=$(ECO_DESIGN_JSON) CHECKS_DIR=$(MECO_CHECKS_DIR) || status=1; \
+	$(MAKE) check-four-state FOUR_STATE_NETLIST=$(MECO_RESULTS)/9_meco.v FOUR_STATE_RTL='$(MECO_RTL)' CHECKS_DIR=$(MECO_CHECKS_DIR) || status=1; \
 	$(MAKE) check-scan SCAN_NETLIST=$(MECO_RESULTS)/9_meco.v CHECKS_DIR=$(MECO_CHECKS_DIR) || status=1; \
 	$(MAKE) check-vt VT_DESIGN=$(MECO_RESULTS)/9_meco.def VT_FLAGS=--eco VT_REPORT=$(MECO_REPORTS)/vt_mix.rpt || status=1; \
-	$(MAKE) check-clocks CLOCK_DEF=$(MECO_RESULTS)/9_meco.def CLOCK_SPEF=$(MECO_RESULTS)/9_meco.spef REPORTS=$(MECO_REPORTS) LOGS=$(MECO_LOGS) || status=1; \
+	$(MAKE) check-clocks CLOCK_DEF=$(MECO_RESULTS)/9_meco.def CLOCK_SPEF=$(MECO_RESULTS)/9_meco.spef CLOCK_REPORTS=$(MECO_REPORTS) CLOCK_LOGS=$(MECO_LOGS) || status=1; \
 	exit $$status
 
 # spare cells, nets and masks of the change

@@ -213,7 +213,7 @@ in the last column.
 
    * - meco-1
      - 88f454f
-     - metal-only change, sign-off, PASS but record (no row yet), views committed
+     - metal-only change, sign-off, PASS but record (no row yet; recorded after), views committed
      - +16.5
      - 0.0
      - +11.9
@@ -221,6 +221,17 @@ in the last column.
      - 0
      - 7,381
      - `Metal-only change for SLIP <meco-1.rst>`_
+
+   * - release-1.2
+     - f654062
+     - make signoff, clean checkout, signoff run --release
+     - +16.5
+     - 0.0
+     - +11.9
+     - 0
+     - 0
+     - 7,381
+     - `Release 1.2 <release-1.2.rst>`_
 
 From full-1 on, slack is sign-off's (setup at SS, hold at FF, func mode) except where the row
 says flow. Overflow counts global-route overflow, and DRC the sign-off deck's markers.

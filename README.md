@@ -26,14 +26,15 @@ model/ still build release 1.1, and the change stands in eco/slip.patch, which m
 copy. Three databases give SIGNOFF PASS: `valongo_ede` (run full-8) and `valongo_ede_eco` (run
 eco-5) against the RTL and locked testbench of release 1.1, with eco-5 rebuilt as released, and
 `valongo_ede_meco` (run meco-1), the metal-only change, against the patched RTL and testbench.
-The hand-off views come from meco-1. [runs/meco-1.rst](runs/meco-1.rst) records the change,
+The hand-off views come from meco-1. Release 1.2 is commit f654062, tagged v1.2. Its release run gave SIGNOFF PASS for valongo_ede and valongo_ede_meco; that of valongo_ede_eco had not ended when this was written.
+[runs/meco-1.rst](runs/meco-1.rst) records the change,
 [runs/release-1.2.rst](runs/release-1.2.rst) the release run, and
 [doc/valongo_ede_meco.png](doc/valongo_ede_meco.png) shows the spare cells used and the new
 wiring (`make meco-picture`).
 
 Release 1.1 against 1.2. Release 1.1's figures are from sign-off of eco-5 (layout inputs at
-commit c87367b), release 1.2's from sign-off of meco-1 (layout inputs at commit 88f454f;
-the sign-off run at commit d6c2fc9; the release run of runs/release-1.2.rst gives the same).
+commit c87367b), release 1.2's from sign-off of meco-1 (layout inputs at commit 88f454f,
+sign-off at commit d6c2fc9, and the same in the release run of runs/release-1.2.rst).
 
 | Figure | Target for 1.2 | Release 1.1 (eco-5) | Release 1.2 (meco-1) |
 | --- | --- | --- | --- |

@@ -22,9 +22,9 @@ sign-off runs, sharing the cores, took longer than alone. Results (run release-1
     PASS  lock         2 of 2 items passed, 0 s
     PASS  rebuilt      1 of 1 items passed, 0 s
 
-    (valongo_ede_eco: every other check was still running when this record was written)
+    (valongo_ede_eco above; valongo_ede_meco below)
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
     PASS  frozen       13 of 13 items passed
     PASS  equiv        6 of 6 items passed
     PASS  faults       5 of 5 items passed
